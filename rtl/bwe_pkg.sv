@@ -22,8 +22,14 @@ package bwe_pkg;
   // pipeline distances between the top and the slices
   localparam int SLICE_READ_LATENCY = 5;
   localparam int CLEAR_WAIT = 72;
-  localparam int DSP_HOPS [4] = '{1, 1, 2, 3};
-  localparam int RDO_HOPS [4] = '{1, 1, 3, 5};
+  localparam int DSP_HOPS_0 = 1;
+  localparam int DSP_HOPS_1 = 1;
+  localparam int DSP_HOPS_2 = 2;
+  localparam int DSP_HOPS_3 = 3;
+  localparam int RDO_HOPS_0 = 1;
+  localparam int RDO_HOPS_1 = 1;
+  localparam int RDO_HOPS_2 = 3;
+  localparam int RDO_HOPS_3 = 5;
 
   // number formats
   localparam logic [31:0] FP32_CANONICAL_NAN = 32'h7FC0_0000;
