@@ -79,7 +79,6 @@ module bwe_control_registers (
   always_ff @(posedge clk) begin
     if (rst) begin
       done_q <= 1'b0;
-      rdata_q <= 32'd0;
       start_request_q <= 1'b0;
       auto_start_q <= 1'b0;
       pending_base_q <= 6'd0;
@@ -97,14 +96,12 @@ module bwe_control_registers (
           map_valid_q <= 1'b1;
         end else begin
           map_busy_q <= 1'b1;
-          rdata_q <= 32'd0;
           done_q <= 1'b1;
         end
       end
 
       // Return the map result
       if (map_done) begin
-        rdata_q <= access_write ? 32'd0 : map_rdata;
         done_q <= 1'b1;
         if (map_refused) begin
           map_duplicate_q <= 1'b1;
@@ -113,7 +110,6 @@ module bwe_control_registers (
 
       // Read or write a control register
       if (access_valid && !map_access) begin
-        rdata_q <= access_write ? 32'd0 : read_value;
         done_q <= 1'b1;
         if (access_write && (access_addr == CTRL_ADDR)) begin
           start_request_q <= access_wdata[0];
@@ -131,6 +127,19 @@ module bwe_control_registers (
           map_duplicate_q <= 1'b0;
         end
       end
+    end
+  end
+
+  // Hold the read data of the last access
+  // This register has no reset: a core reset that arrives while the done level
+  // is still crossing into reg_clk must not change the data it qualifies.
+  always_ff @(posedge clk) begin
+    if (access_valid && map_access && !engine_idle) begin
+      rdata_q <= 32'd0;
+    end else if (map_done) begin
+      rdata_q <= access_write ? 32'd0 : map_rdata;
+    end else if (access_valid && !map_access) begin
+      rdata_q <= access_write ? 32'd0 : read_value;
     end
   end
 
