@@ -2,7 +2,7 @@
 package bwe_pkg;
 
   // sizing
-  localparam int TAIL_BANKS = 4;
+  localparam int TAIL_BANKS = 3;
   localparam int BANK_WORDS = 64;
   localparam int HUB_COUNT = 64;
   localparam int TILE_VERTICES = (256 * TAIL_BANKS < 1024) ? 256 * TAIL_BANKS : 1024;
