@@ -48,6 +48,7 @@ module bwe_tap
   logic                   bist_request_q;
   logic                   tdo_q;
   logic                   done_sync;
+  logic                   session_q;
   logic                   select_idcode;
   logic                   select_status;
 
@@ -127,6 +128,17 @@ module bwe_tap
     end
   end
 
+  // Remember a BIST request since trst_n
+  // The results have no reset and are undefined until the first session, so
+  // BIST_STATUS reads them only once a session has been requested.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      session_q <= 1'b0;
+    end else if (bist_request_q) begin
+      session_q <= 1'b1;
+    end
+  end
+
   // Capture and shift IDCODE or BIST_STATUS
   // The results are static once done is set, so they are taken only while
   // the synchronised done flag is high.
@@ -134,7 +146,7 @@ module bwe_tap
     if ((state_q == CAPTURE_DR) && select_idcode) begin
       data_q[31:0] <= IDCODE;
     end else if ((state_q == CAPTURE_DR) && select_status) begin
-      data_q <= done_sync ? {bist_results, 1'b1} : '0;
+      data_q <= (session_q && done_sync) ? {bist_results, 1'b1} : '0;
     end else if ((state_q == SHIFT_DR) && select_idcode) begin
       data_q[31:0] <= {tdi, data_q[31:1]};
     end else if ((state_q == SHIFT_DR) && select_status) begin

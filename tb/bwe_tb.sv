@@ -15,6 +15,7 @@ module bwe_tb;
   localparam real REG_START = 0.37;
   localparam real TRST_LENGTH = 20.001;
   localparam int NV = TILE_VERTICES;
+  localparam longint STEADY_START = 26000;
   localparam longint RESET_REACH = 8;
   localparam int TILE_TIMEOUT = 400000;
 
@@ -177,6 +178,8 @@ module bwe_tb;
   realtime first_accept_time;
   realtime last_accept_time;
   longint accepted_beats;
+  longint steady_beats;
+  longint steady_start_cycle;
   longint tlast_cycle [2];
   bit output_stalled;
   logic [255:0] stalled_data;
@@ -196,6 +199,8 @@ module bwe_tb;
     first_accept_time = 0;
     last_accept_time = 0;
     accepted_beats = 0;
+    steady_beats = 0;
+    steady_start_cycle = 0;
     tlast_cycle[0] = 0;
     tlast_cycle[1] = 0;
     output_stalled = 0;
@@ -220,6 +225,9 @@ module bwe_tb;
     last_accept_cycle = cycle;
     last_accept_time = $realtime;
     accepted_beats++;
+    if (cycle >= first_accept_cycle + STEADY_START) begin
+      steady_beats++;
+    end
     if (last) begin
       tlast_cycle[input_index] = cycle;
     end
@@ -488,12 +496,16 @@ module bwe_tb;
   endtask
 
   // Sustained two-edge workload with uniform destinations and 64 hubs
+  // The rate is taken over a window that starts STEADY_START cycles after the
+  // first accepted beat: a steady shortfall of 0.01 beats per cycle needs that
+  // long to fill both staging FIFOs, and only then shows at the inputs.
   task automatic run_workload();
-    localparam int BEATS = 32768;
+    localparam int BEATS = 65536;
     int hubs[$];
     int base;
     longint span;
-    watchdog_limit = 200000;
+    longint steady_span;
+    watchdog_limit = 400000;
     bring_up();
     base = 21;
     stimulus.random_vertices(64, NV, hubs);
@@ -503,11 +515,16 @@ module bwe_tb;
     random_exact_traffic(BEATS, base, 1);
     first_accept_cycle = -1;
     accepted_beats = 0;
+    steady_beats = 0;
     start_tile();
     wait_tiles(1, TILE_TIMEOUT);
     span = last_accept_cycle - first_accept_cycle + 1;
-    note($sformatf("workload: %0d beats accepted in %0d cycles", accepted_beats, span));
-    $display("FIGURE edge_beats_per_cycle %0.3f", real'(accepted_beats) / real'(span));
+    steady_span = last_accept_cycle - (first_accept_cycle + STEADY_START) + 1;
+    note($sformatf("workload: %0d beats accepted in %0d cycles, %0d in the last %0d", accepted_beats, span, steady_beats, steady_span));
+    if (steady_span < 4096) begin
+      fail($sformatf("workload: steady window of %0d cycles is too short", steady_span));
+    end
+    $display("FIGURE edge_beats_per_cycle %0.3f", real'(steady_beats) / real'(steady_span));
     $display("FIGURE workload_first_ns %0.1f", first_accept_time);
     $display("FIGURE workload_last_ns %0.1f", last_accept_time);
     registers.check_counters();
