@@ -234,17 +234,13 @@ module bwe_slice
   );
 
   // Register the BIST results at the pins
+  // These registers follow the engine and collars with no reset of their own:
+  // the results must survive a core reset until the next session starts.
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      bist_done <= 1'b0;
-      bist_fail <= '0;
-      bist_fail_addr <= '0;
-    end else begin
-      bist_done <= bist_engine_done;
-      for (int b = 0; b < BANKS; b++) begin
-        bist_fail[b] <= bank_fail[b];
-        bist_fail_addr[6 * b +: 6] <= bank_fail_addr[b][5:0];
-      end
+    bist_done <= bist_engine_done;
+    for (int b = 0; b < BANKS; b++) begin
+      bist_fail[b] <= bank_fail[b];
+      bist_fail_addr[6 * b +: 6] <= bank_fail_addr[b][5:0];
     end
   end
 
