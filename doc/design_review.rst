@@ -26,9 +26,9 @@ Review of the plan
        uniform destinations this gave about 1.56 beats per cycle, and the
        staging FIFOs filled in about 580 cycles.
      - high
-     - An issue window of at least four entries per input issues the oldest
-       ready entry, never ahead of an older entry for the same bank. A hub
-       edge takes the first free hub bank of its rotation.
+     - An issue window per input issues the oldest ready entry, never ahead
+       of an older entry for the same bank. A hub edge takes the first free
+       hub bank of its rotation. R1 sets the window at eight entries.
      - test=workload, ``edge_beats_per_cycle`` at least 1.99
    * - DR2
      - When the output FIFO was full for one cycle in the middle of the drain,
@@ -91,8 +91,9 @@ Review of the plan
        utilisation of 57% or more.
      - medium
      - The slice core grows to about 23,500 um2 (156 x 150 um), the L to
-       about 555 um, with a margin east of S3. The figures are redone from
-       the first synthesis.
+       about 555 um, with a margin east of S3. Redone from the first
+       synthesis at three tail banks, the core is about 24,500 um2
+       (163 x 150 um) and the L about 580 um wide.
      - the utilisation check of the floorplan script
    * - DR9
      - A credit loop of about 17 cycles against a 14-entry output FIFO ran
@@ -191,5 +192,74 @@ domain and the register port. Every finding was accepted.
 Review of the changed plan
 ==========================
 
-The plan as changed by the second review is reviewed in the same way, and its
-findings are entered in this section in the same form.
+The plan as changed by the second review was reviewed in the same way. Every
+finding was accepted. Each fix is in the design as built, except for the
+parts that the table marks as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 32 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With uniform destinations an issue window of four entries reached
+       1.987 beats per cycle when it refilled without a gap, and 1.959 when
+       each issue left a refill bubble of one cycle, short of 1.99 either
+       way.
+     - high
+     - The window has eight entries per input, and a prefetch buffer of four
+       entries lets it refill in every cycle.
+     - test=workload, and the dispatcher's cycle model
+   * - R2
+     - The workload figure was averaged from the first to the last accepted
+       beat. The 256 staging entries absorb a deficit of 0.01 beats per cycle
+       for about 25,600 cycles, in which the inputs still run at full rate,
+       so the average over a run of 32,768 beats per input could not show
+       the shortfall.
+     - medium
+     - The workload run sends 65,536 beats per input, and the figure is taken
+       over a steady window that starts 26,000 cycles after the first
+       accepted beat and ends at the last.
+     - test=workload, ``edge_beats_per_cycle`` at least 1.99
+   * - R3
+     - A session failed, and a core reset then cleared the results while the
+       synchronised ``done`` was still 1, so BIST_STATUS read ``done`` with
+       every macro passing.
+     - medium
+     - ``done`` and the results clear only when a session starts, not on a
+       core reset. They are undefined from power-up until the first session,
+       and BIST_STATUS loads them only after a request made since the last
+       ``trst_n``. Open: the slices' own BIST output registers are reset by
+       the core reset, so a capture while the slices are in reset shows
+       their 16 macros as passing. A first request that reaches the core in
+       reset runs no session but lets BIST_STATUS load the undefined
+       power-up values.
+     - no bench run yet
+   * - R4
+     - A register write was cut by a core reset while ``csr_req`` stayed
+       high. After the reset the core saw the synchronised request level
+       rise again and performed the write a second time.
+     - medium
+     - The core acts only on a rising edge of the synchronised request
+       level, and the flop that holds the previous level has no reset. An
+       access is complete at its acknowledge.
+     - test=transfer_resets
+   * - R5
+     - A core reset or a BIST session in the middle of a tile abandoned it,
+       and the beats that the message unit still sent for it entered the
+       next tile.
+     - medium
+     - An integration rule, given in the specification's section
+       Integration. After a core reset or a BIST session the message unit
+       restarts its streams at a tile boundary.
+     - none, as a rule for the units around the engine
+   * - R6
+     - After ``trst_n`` with ``tck`` stopped, ``tdo`` kept its value from the
+       last shift.
+     - low
+     - The ``tdo`` flop is reset by ``trst_n`` as well.
+     - test=resets and test=bist

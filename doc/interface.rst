@@ -3,8 +3,8 @@ Indigirka-BWE interface
 =======================
 
 This document specifies what you see at the ports of ``indigirka_bwe`` and of
-its partition ``bwe_slice``, with ``TAIL_BANKS`` = 4 as built, so a tile holds
-NV = 1,024 vertices. The design, its tile flow and its number rules are given
+its partition ``bwe_slice``, with ``TAIL_BANKS`` = 3 as built, so a tile holds
+NV = 768 vertices. The design, its tile flow and its number rules are given
 in the Indigirka-BWE specification. All sums on the output follow its section
 Number formats and accumulation order, and the states named here are those of
 its section Tile flow.
@@ -277,15 +277,15 @@ engine does with it.
    * - base equal to the active base, mask 0
      - nothing is added
      - ACCEPTn
-   * - a reserved bit set, or a base other than the active base
+   * - a reserved bit set, a base other than the active base, or ``v`` of 768
+       or more
      - dropped, nothing is added
      - ACCEPTn and DROPn
 
-At ``TAIL_BANKS`` = 4 every ``v`` lies in the tile. A beat with ``tlast``
-ends its input's part of the tile whatever its
-contents. If it is dropped or has mask 0, it is staged as a last-only token,
-so the tile still ends. STALLn counts the cycles in ACCUM in which ``tvalid``
-is 1 and ``tready`` is 0.
+A beat with ``tlast`` ends its input's part of the tile whatever its contents.
+If it is dropped or has mask 0, it is staged as a last-only token, so the tile
+still ends. STALLn counts the cycles in ACCUM in which ``tvalid`` is 1 and
+``tready`` is 0.
 
 Output stream
 =============
@@ -501,6 +501,11 @@ of the same word in one write, and rewriting a word unchanged is accepted. To
 move a hub index to a vertex in another word, you first write the word that
 holds it. A map read returns the word from copy 0, which always equals copy 1.
 
+Words 192 to 255 describe vertices 768 to 1023, which lie outside the tile at
+``TAIL_BANKS`` = 3. Their entries are stored, read back and included in the
+duplicate check, but a hub index given to one of these vertices takes no
+output beat.
+
 TAP
 ===
 
@@ -537,7 +542,7 @@ provided. Outside Shift-IR and Shift-DR, and after ``trst_n``, ``tdo`` is 0.
    * - ``4'b0100``
      - BIST_STATUS
      - BIST_STATUS
-     - 253
+     - 217
      - Capture-DR loads the BIST results
    * - ``4'b1111`` and every other code
      - BYPASS
@@ -551,12 +556,30 @@ IDCODE ``32'h0B5E_0001`` has version 0 (bits 31:28), part number 0xB5E0
 BIST_STATUS
 -----------
 
-Bit 0 of BIST_STATUS is ``done``. Macro m, for m from 0 to 27, has its fail
+Bit 0 of BIST_STATUS is ``done``. Macro m, for m from 0 to 23, has its fail
 flag in bit ``9m+1`` and its first failing address, zero-extended to 8 bits,
 in bits ``9m+9:9m+2``. The first failing address is that of the first read of
-the March sequence that returned a wrong word. The other bits are captured only
-while ``done`` is 1, and read 0 while it is 0. After a core reset every bit is
-0. After a session in which every macro passed, only ``done`` is 1.
+the March sequence that returned a wrong word. After a session in which every
+macro passed, only ``done`` is 1.
+
+Capture-DR loads ``done`` and the results only if a BIST request has been
+sent since ``trst_n`` was last asserted and the synchronised ``done`` is 1.
+Otherwise it loads 0 into every bit. The start of a session clears ``done``
+and the results, and its end sets ``done``. A core reset does not clear them,
+so you can read a session's result after a core reset. While the slices are
+held in a core reset, however, the fields of macros 0 to 15 read 0.
+
+``done`` and the results have no reset, so they are undefined from power-up
+until the first session starts. Only ``trst_n`` clears the record of a
+request, and Test-Logic-Reset reached through ``tms`` does not, so you assert
+``trst_n`` at power-up. A request that reaches the core while it is in reset
+starts no session but is still recorded. If that happens before the first
+session, BIST_STATUS can capture the undefined power-up values until a session
+has started.
+
+Macro m of slice s is ``m = 4s + b``, where b is the tail bank or 3 for the
+hub bank. In each staging FIFO, register file 0 holds lanes 0 to 3, file 1
+lanes 4 to 7 and file 2 the per-edge fields.
 
 .. list-table::
    :header-rows: 1
@@ -565,50 +588,50 @@ while ``done`` is 1, and read 0 while it is 0. After a core reset every bit is
      - Macro
      - Fail bit
      - Address bits
-   * - 0 to 3
-     - slice 0, tail banks 0 to 3
-     - 1, 10, 19, 28
-     - 9:2, 18:11, 27:20, 36:29
-   * - 4
+   * - 0 to 2
+     - slice 0, tail banks 0 to 2
+     - 1, 10, 19
+     - 9:2, 18:11, 27:20
+   * - 3
      - slice 0, hub bank
-     - 37
-     - 45:38
-   * - 5 to 8
-     - slice 1, tail banks 0 to 3
-     - 46, 55, 64, 73
-     - 54:47, 63:56, 72:65, 81:74
-   * - 9
+     - 28
+     - 36:29
+   * - 4 to 6
+     - slice 1, tail banks 0 to 2
+     - 37, 46, 55
+     - 45:38, 54:47, 63:56
+   * - 7
      - slice 1, hub bank
-     - 82
-     - 90:83
-   * - 10 to 13
-     - slice 2, tail banks 0 to 3
-     - 91, 100, 109, 118
-     - 99:92, 108:101, 117:110, 126:119
-   * - 14
+     - 64
+     - 72:65
+   * - 8 to 10
+     - slice 2, tail banks 0 to 2
+     - 73, 82, 91
+     - 81:74, 90:83, 99:92
+   * - 11
      - slice 2, hub bank
-     - 127
-     - 135:128
-   * - 15 to 18
-     - slice 3, tail banks 0 to 3
-     - 136, 145, 154, 163
-     - 144:137, 153:146, 162:155, 171:164
-   * - 19
+     - 100
+     - 108:101
+   * - 12 to 14
+     - slice 3, tail banks 0 to 2
+     - 109, 118, 127
+     - 117:110, 126:119, 135:128
+   * - 15
      - slice 3, hub bank
-     - 172
-     - 180:173
-   * - 20, 21
+     - 136
+     - 144:137
+   * - 16, 17
      - hub map copies 0 and 1
-     - 181, 190
-     - 189:182, 198:191
-   * - 22 to 24
+     - 145, 154
+     - 153:146, 162:155
+   * - 18 to 20
      - input 0 staging FIFO, register files 0 to 2
-     - 199, 208, 217
-     - 207:200, 216:209, 225:218
-   * - 25 to 27
+     - 163, 172, 181
+     - 171:164, 180:173, 189:182
+   * - 21 to 23
      - input 1 staging FIFO, register files 0 to 2
-     - 226, 235, 244
-     - 234:227, 243:236, 252:245
+     - 190, 199, 208
+     - 198:191, 207:200, 216:209
 
 The bank addresses use 6 of the 8 bits, the register file addresses 7 and the
 map addresses all 8.
@@ -674,6 +697,8 @@ resource, or says that the order is free.
      - Dropped and counted in DROPn. With ``tlast`` it still ends the input.
    * - A beat for another tile base.
      - Dropped and counted in DROPn. With ``tlast`` it still ends the input.
+   * - A beat whose ``v`` is 768 or more.
+     - Dropped and counted in DROPn. With ``tlast`` it still ends the input.
    * - A beat with mask 0.
      - Taken, nothing added, not counted as dropped. With ``tlast`` it still
        ends the input.
@@ -687,6 +712,7 @@ resource, or says that the order is free.
        tile's remaining beats, staged edges and sums are lost. TILES does not
        count the tile. After the session the engine runs CLEAR, which also
        clears the hub map, and goes IDLE whatever AUTO_START holds. The
+       message unit must restart its streams at a tile boundary, and the
        writeback unit must treat this like a reset of the stream.
    * - A BIST request while a session runs.
      - The session starts again from the beginning, and ``done`` stays 0
@@ -715,7 +741,7 @@ behind it is in reset.
      - ``tready`` falls once the reset has passed the synchroniser, a few
        cycles after the assertion. Beats taken before are lost with the tile.
        After the release ``tready`` stays low through CLEAR and IDLE until a
-       tile starts.
+       tile starts, and the message unit must then begin a new tile.
    * - ``core_rst_n``
      - output
      - ``tvalid`` falls a few cycles after the assertion. A beat not yet
@@ -729,7 +755,9 @@ behind it is in reset.
    * - ``core_rst_n``
      - TAP
      - The TAP is not affected. A BIST session in progress is abandoned, and
-       BIST_STATUS reads 0.
+       BIST_STATUS reads 0 until a new session ends. The result of a
+       finished session is kept, but the fields of the slice macros read 0
+       while the slices are in reset.
    * - ``reg_rst_n``
      - register port
      - ``csr_ack`` is 0 while the front end is in reset, and an access in
@@ -754,10 +782,19 @@ interrupted-access rule).
 #. The front end keeps a core-ready flag, synchronised into ``reg_clk``,
    that is 1 while the core is out of reset.
 #. A request made while core-ready is 0 waits without an acknowledge.
-#. If core-ready falls while an access is in progress, the front end
+#. The core performs a request only on a rising edge of the request level
+   that it receives through its synchroniser. The flop that holds the
+   previous level has no reset, so a request level that is still high after
+   a core reset is not performed again.
+#. An access is in progress from the request until its acknowledge. If
+   core-ready falls while the front end still waits for the core, it
    acknowledges the access once with ``csr_rdata`` 0 and sets INTERRUPTED.
-   A write may or may not have been performed, and the core reset removes any
-   effect it had.
+   If the core's done level arrives first, the access ends normally, and a
+   read returns the register's value. The core's read data register has no
+   reset, so a core reset that arrives while the done level is crossing
+   cannot change the data. A write that a core reset cuts may have been
+   performed, and the reset removes any effect it had. A core reset after
+   the acknowledge does not affect the access.
 #. After an interrupted access, and after ``reg_rst_n``, no access starts
    until core-ready is 1 and the core has lowered its done level from the
    previous access.
@@ -830,7 +867,7 @@ with slot 0 in the low bits.
      - 6
      - in
      - ``core_clk``
-     - tail bank, 3 bits a slot
+     - tail bank, 0 to 2, 3 bits a slot
    * - ``dsp_in_word``
      - 12
      - in
@@ -860,7 +897,7 @@ with slot 0 in the low bits.
      - 3
      - in
      - ``core_clk``
-     - tail bank of a drain read
+     - tail bank of a drain read, 0 to 2
    * - ``dsp_in_cmd_word``
      - 6
      - in
@@ -917,12 +954,14 @@ with slot 0 in the low bits.
      - ``core_clk``
      - 1 from the end of the session until the next ``bist_start`` or reset
    * - ``bist_fail``
-     - 5
+     - 4
      - out
      - ``core_clk``
-     - sticky fail flag per macro, bits 0 to 3 tail banks, bit 4 hub bank
+     - fail flag per macro, bits 0 to 2 tail banks, bit 3 hub bank, kept
+       from the first failure until the next ``bist_start``, and 0 while the
+       slice is in reset
    * - ``bist_fail_addr``
-     - 30
+     - 24
      - out
      - ``core_clk``
      - first failing address, 6 bits a macro in the order of ``bist_fail``
@@ -965,6 +1004,9 @@ c, so the next slice east has them in cycle c+1.
   ``slice_id``. Every slice takes a merge read or a clear, whatever
   ``dsp_in_cmd_slice`` holds.
 * An edge or read command uses the bank's port at c+2 (read) and c+7 (write).
+* An edge to a word that the same bank took an edge for 2, 3 or 4 cycles
+  earlier adds to that edge's forwarded result, so every update is applied.
+  A read command takes its word from the macro and is never forwarded.
 * A drain read puts the word on ``rdo_out_data`` with ``rdo_out_valid`` and
   ``rdo_out_vertex`` set to ``dsp_in_cmd_vertex`` in cycle c+5, and writes the
   word back as zero.
@@ -982,6 +1024,9 @@ rules, and the slice's behaviour is not defined when one is broken.
 
 * A bank takes an edge or command in cycle t only if it took nothing in t-1
   and t-5. Two edges in one cycle never go to one bank.
+* A read command never reaches a bank within 4 cycles after an edge to the
+  same word.
+* Merge reads are at least 8 cycles apart.
 * Nothing else is sent to a slice while its clear runs.
 * The slice's own readout word never falls due on ``rdo_out`` in the same
   cycle as a word passed from ``rdo_in``.

@@ -25,9 +25,9 @@ registers and TAP registers are specified in the Indigirka-BWE interface.
 Levels and sizes
 ================
 
-The design has about 124,000 cells and 28 SRAM macros. Every cell count and
-area in this document is an estimate from the plan, and is redone from the
-first synthesis.
+The design has 24 SRAM macros, 16 in the slices and 8 at the top. Every cell
+count and area in this document is an estimate from the first synthesis
+(Yosys, ASAP7 SS), and is redone from the placed design.
 
 .. list-table::
    :header-rows: 1
@@ -35,28 +35,59 @@ first synthesis.
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells (first synthesis)
      - Macros
      - Limits
    * - Partition
      - ``bwe_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 27,000 each
-     - 5 x fakeram7_64x256 each
+     - 48,280 each
+     - 4 x fakeram7_64x256 each
      - ``signoff/bwe_slice.limits.toml``
    * - Top, own logic
      - ``indigirka_bwe``
      - 1
-     - 16,000
+     - about 42,500, counted at four tail banks
      - 2 x fakeram7_256x32, 6 x fakeregfile_128x64
      - ``signoff/indigirka_bwe.limits.toml``
 
 The sizing parameter ``TAIL_BANKS`` (B) sets the number of tail banks in each
-slice. The design is built with B = 4, which gives 28 macros, and 2 to 6 are
-legal. Each tail bank has its own read-modify-write engine, so one bank more or
-less moves the cell count of a slice by about 5,000 cells, and conflict stalls
-rise as banks fall. The floorplan holds up to five tail banks. Six need a
-taller slice and a new L.
+slice, and 2 to 6 are legal. The design is built with B = 3, which was set in
+the RTL package ``bwe_pkg`` after the first synthesis. Each tail bank has its own
+read-modify-write engine with four FP32 adders, so one bank more or less moves
+a slice by about 10,000 cells, and conflict stalls rise as banks fall. At four
+banks the 20 adders of a slice, about 1,700 to 1,970 cells each, made up two
+thirds of its cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tail banks
+     - Cells per slice (first synthesis)
+     - Beats per cycle (dispatcher cycle model)
+     - Vertices in a tile
+   * - 2
+     - 37,473
+     - 1.964
+     - 512
+   * - 3 (built)
+     - 48,280
+     - 1.998
+     - 768
+   * - 4
+     - 58,294
+     - 1.9998
+     - 1,024
+
+The plan estimated about 27,000 cells for a slice and 16,000 for the top's own
+logic. Two banks come nearest to the slice estimate but fall short of the goal
+of 1.99 beats per cycle, so three banks were chosen. A slice is therefore about
+48,000 cells, and the whole design about 235,000. The planned sizes are
+corrected to the synthesized ones, and nothing was padded or cut to meet
+them. In the top, the output FIFO, which is built from flip-flops, takes about
+12,000 cells, the hub map with its 64-entry hub table about 6,000, and the
+collars of the staging FIFO register files about 3,700. The floorplan holds up
+to five tail banks. Six need a taller slice and a new L.
 
 A tile covers up to 1,024 vertices that share the upper six bits of their
 16-bit vertex number. The engine places a destination as follows, with
@@ -67,7 +98,7 @@ A tile covers up to 1,024 vertices that share the upper six bits of their
 
    * - Quantity
      - Rule
-     - At B = 4
+     - At B = 3
    * - Local vertex ``v``
      - ``dest[9:0]``
      - ``dest[9:0]``
@@ -79,19 +110,19 @@ A tile covers up to 1,024 vertices that share the upper six bits of their
      - ``v[1:0]``
    * - Tail bank
      - ``u mod B``
-     - ``v[3:2]``
+     - ``u mod 3``, 0 to 2
    * - Tail word
      - ``u div B``
-     - ``v[9:4]``
+     - ``u div 3``, 0 to 63
    * - Vertices in a tile (NV)
      - ``min(1024, 256 B)``
-     - 1,024
+     - 768
    * - Hub index ``h``
      - 0 to 63, word ``h`` of the hub bank in every slice
      - 0 to 63
 
-At B = 2 or 3 a tile holds 512 or 768 vertices, and a beat for a larger ``v``
-is dropped.
+At B = 3 a tile holds 768 vertices, and a beat whose ``v`` is 768 or more is
+dropped.
 
 Clocks, resets and modes
 ========================
@@ -155,13 +186,14 @@ reset is asserted alone.
    * - Reset alone
      - Effect
    * - ``core_rst_n``
-     - Every ``core_clk`` flop of the top and the slices is reset. Both
-       inputs hold ``tready`` low and the output holds ``tvalid`` low. A tile
-       or BIST session in progress is abandoned. CTRL, TILE_BASE, the counters,
-       ERROR bits 0 and 1 and the BIST results are cleared. A register access
-       in progress ends as the Indigirka-BWE interface states in its section
-       on resets. After the release the engine runs CLEAR and then goes IDLE.
-       The register port front end and the TAP keep their state.
+     - The control state of the top and the slices is reset. Both inputs
+       hold ``tready`` low and the output holds ``tvalid`` low. A tile or
+       BIST session in progress is abandoned. CTRL, TILE_BASE, the counters
+       and ERROR bits 0 and 1 are cleared. The BIST done flag and results
+       are kept, because only the start of a session clears them. A register
+       access in progress ends as the Indigirka-BWE interface states in its
+       section on resets. After the release the engine runs CLEAR and then
+       goes IDLE. The register port front end and the TAP keep their state.
    * - ``reg_rst_n``
      - The register port front end is reset, ``csr_ack`` is low and
        ERROR.INTERRUPTED is cleared. The core keeps running, including a tile
@@ -285,8 +317,8 @@ one bit each.
        one output beat per hub, eight cycles a hub and at most 512 cycles.
      - DRAIN
    * - DRAIN
-     - Every tail vertex's word is read once and sent (1,024 cycles at
-       NV = 1,024). The state lasts until the output ``tlast`` has been
+     - Every tail vertex's word is read once and sent (768 cycles at
+       NV = 768). The state lasts until the output ``tlast`` has been
        accepted.
      - ACCUM if CTRL.AUTO_START is 1, else IDLE
    * - BIST
@@ -312,10 +344,10 @@ without a clear.
   reset.
 
 Every vertex of the tile leaves as exactly one beat. The merged hubs leave
-first in ascending hub index, one beat for each valid hub table entry. The
-tail vertices follow in the order in which their reads return, which is free
-and need not be vertex order. The hub vertices are skipped in the drain. ``tlast``
-marks the NV-th beat of the tile.
+first in ascending hub index, one beat for each valid hub table entry whose
+vertex lies in the tile. The tail vertices follow in the order in which their
+reads return, which is free and need not be vertex order. The hub vertices are
+skipped in the drain. ``tlast`` marks the NV-th beat of the tile.
 
 Number formats and accumulation order
 =====================================
@@ -386,14 +418,23 @@ An edge passes through the top in the order of the units below.
    copy N and takes byte ``dest[1:0]`` as the entry. Bit 7 of the entry marks a
    hub and bits 5:0 give its index. The register port writes both copies in
    the same cycle, so they never differ.
-#. The staging FIFO, one per input, holds 128 entries of 192 bits in three
-   fakeregfile_128x64 macros. An entry holds the lanes, the mask, the local
-   vertex, the hub flag, the hub index and the last flag.
-#. The dispatcher takes edges from an issue window of at least four entries
-   per input, kept in flip-flops after each FIFO. In each cycle each input
-   issues its oldest window entry whose bank is free and which has no older
-   window entry for the same bank, so the updates of one input to one vertex
-   keep their order. A hub edge takes the first free hub bank in its input's
+#. The staging FIFO, one per input, has 128 slots in three
+   fakeregfile_128x64 macros. Two of them hold the lanes (lanes 0 to 3 and
+   lanes 4 to 7), and the third holds the edge's 27 bits of per-edge fields,
+   which are the mask, slice, tail bank, word, hub flag, hub index and last
+   flag. A slot is freed only when every older edge of its input has left the
+   issue window.
+#. A prefetch buffer of four entries reads the per-edge fields ahead of the
+   issue window, so that the window can take a new edge in every cycle. The
+   window has eight entries per input in flip-flops. An entry holds the
+   per-edge fields and the edge's FIFO slot in 29 bits, and the lanes stay in
+   the register files until the edge is issued.
+#. The dispatcher issues from the windows. In each cycle each input issues
+   its oldest window entry whose bank is free and which has no older window
+   entry for the same bank, so the updates of one input to one vertex keep
+   their order. The issued edge's lanes are read from the register files by
+   its slot, and the edge reaches the dispatch register three cycles after it
+   is issued. A hub edge takes the first free hub bank in its input's
    rotation over the slices, and input 1's rotation starts two slices after
    input 0's. The dispatcher models every bank exactly. A bank accepts an
    edge or command in cycle t only if it accepted nothing in t-1 and t-5, and
@@ -402,9 +443,9 @@ An edge passes through the top in the order of the units below.
 #. The tile sequencer runs the states of the tile flow and, in CLEAR, the
    clear of the map, the hub table and the banks.
 #. The replica merge tree walks the 64-entry hub table by index. For every
-   valid entry each slice presents its replica one FP32 lane per cycle, the
-   top aligns the four lanes, and a pipelined two-level FP32 adder tree adds
-   them. Eight lanes make one output beat.
+   valid entry whose vertex lies in the tile, each slice presents its replica
+   one FP32 lane per cycle, the top aligns the four lanes, and a pipelined
+   two-level FP32 adder tree adds them. Eight lanes make one output beat.
 #. The drain walks the tile's vertices in groups of four, one vertex of each
    slice, checks whether each is a hub, and commands a read of each tail
    vertex's word from its slice. A hub vertex leaves an empty cycle.
@@ -412,9 +453,9 @@ An edge passes through the top in the order of the units below.
    reservation register marks the cycles in which the readout chain and the
    output FIFO's single write port are taken, and a read is issued only when
    its return cycle is free and a FIFO entry is reserved for it. Returned
-   words carry their vertex. The output FIFO is at least as deep as the
-   longest read round trip, so the drain runs at one read per cycle while
-   ``m_axis_tready`` is 1.
+   words carry their vertex. The output FIFO has 14 entries, one for each
+   cycle of the longest read round trip (to S3), so the drain runs at one
+   read per cycle while ``m_axis_tready`` is 1.
 #. The output stage sends ``m_axis``. ``tuser`` carries the global vertex and
    the hub flag, and ``tlast`` is set on the NV-th beat by count.
 
@@ -434,7 +475,7 @@ timing of these hops is given in the section on the drain's return offsets.
 Slice units and the read-modify-write loop
 ==========================================
 
-A slice holds one bank engine beside each of its five macros, and a central
+A slice holds one bank engine beside each of its four macros, and a central
 spine. The spine holds the dispatch input register and pass-through, the
 readout mux and pass-through, the merge lane serialiser, the BIST engine and
 the scan ports. ``slice_id[1:0]`` is strapped at the top and selects the edge
@@ -471,7 +512,8 @@ in the slice's ``dsp_in`` registers.
    * - c+5
      - The lanes 0 to 3 result is registered. Lanes 4 to 7 add (stage 2).
    * - c+6
-     - The lanes 4 to 7 result is registered and the write word is complete.
+     - The lanes 4 to 7 result is registered. The write word is this result
+       with the lanes 0 to 3 result delayed by one cycle.
    * - c+7
      - The macro's write edge starts the cycle.
 
@@ -484,43 +526,48 @@ nothing at t+1 or t+5.
 
 When an edge follows an earlier edge to the same word of the same bank by d
 cycles, the operand mux takes the earlier edge's result from where it stands
-when the later edge selects. Lanes 0 to 3 select in the earlier edge's cycle
-c+d+3 and lanes 4 to 7 in its cycle c+d+4. If several earlier edges match, the
-nearest one wins, because its result already contains the others.
+when the later edge selects. For this the engine keeps the 128-bit adder
+result delayed by one cycle and by two cycles. Lanes 0 to 3 select in the
+earlier edge's cycle c+d+3 and lanes 4 to 7 in its cycle c+d+4, and both
+halves find their operand in the same place. If several earlier edges match,
+the nearest one wins, because its result already contains the others.
 
 .. list-table::
    :header-rows: 1
 
    * - Distance d
-     - Lanes 0 to 3 come from
-     - Lanes 4 to 7 come from
+     - Operand of lanes 0 to 3 and of lanes 4 to 7
    * - 1
      - never issued
-     - never issued
    * - 2
-     - the lanes 0 to 3 result register
-     - the lanes 4 to 7 result register
+     - the adder result
    * - 3
-     - the write word
-     - the write-back buffer
+     - the result delayed by one cycle
    * - 4
-     - the write-back buffer
-     - the write-back buffer
+     - the result delayed by two cycles
    * - 5
      - never issued
-     - never issued
    * - 6 or more
-     - the macro, which already holds the word
-     - the macro
+     - the read register, since the macro already holds the word
 
-The write-back buffer has two entries. With forwarding, back-to-back updates
-to one hub replica run at the full bank rate of one edge every two cycles.
+The write word needs no register of its own, because the result and its
+one-cycle delay hold the two halves in cycle c+6. With forwarding,
+back-to-back updates to one hub replica run at the full bank rate of one edge
+every two cycles.
 
 Commands use the same port cycles. A drain read (command 1) puts the word on
 ``rdo_out`` in cycle c+5 and writes zero at c+7. A merge read (command 2) puts
 lane i of the hub word into the slice's merge slot in cycle c+5+i and writes
 zero. A clear (command 3) writes zero to words 0 to 63 of every bank of the
 slice in the 64 cycles that start at c+1.
+
+Read commands do not forward. A read takes its word from the macro and adds
+``-0`` to ``+0`` in every lane, so it writes back zero. A read that reached a
+bank within 4 cycles after an update to the same word would therefore return
+the word without that update. The tile flow rules this out, because merge and
+drain start only after the last edge has been written back. Merge reads to one
+slice are at least 8 cycles apart, since each one returns its eight lanes
+one per cycle.
 
 Memories
 ========
@@ -539,7 +586,7 @@ places where macros are instantiated.
      - Ports
      - Pins face
    * - fakeram7_64x256
-     - 4 tail and 1 hub bank per slice, 20 in all
+     - 3 tail and 1 hub bank per slice, 16 in all
      - ``bwe_bank_ram``
      - FP32 sums, eight lanes a word
      - 1RW
@@ -578,10 +625,10 @@ mode during shift and are tested through the TAP itself.
 There are 16 top-level chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
 Chain ``4s + c`` is a segment of top flops followed by chain ``c`` of slice
 ``s``, and each slice has four chains. Because every top chain has one slice
-chain and one top segment, all 16 are within 3% of the mean length. At about
-9,000 flops per slice a slice chain holds about 2,250 flops, an estimate that
-is redone from the first synthesis. Chains are stitched in placement order by
-the flow, and the RTL declares the scan ports only.
+chain and one top segment, all 16 are within 3% of the mean length. The first
+synthesis counted 7,172 flip-flops in a slice, so a slice chain holds about
+1,800. Chains are stitched in placement order by the flow, and the RTL
+declares the scan ports only.
 
 A lockup latch (DLLx1) sits wherever a chain crosses a partition boundary or
 goes from one clock domain to the other. ASAP7 scan flops have only a QN
@@ -593,7 +640,7 @@ ICGx1_ASAP7_75t_R).
 Memory BIST
 -----------
 
-March C- runs on all 28 macros in parallel at 850 MHz, with one engine
+March C- runs on all 24 macros in parallel at 850 MHz, with one engine
 (``bwe_march_engine``) in each slice and one at the top for its eight macros.
 One operation runs per cycle. For each data background the sequence is
 up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0) and up(r0), where 0
@@ -610,8 +657,10 @@ the first failing address, and the TAP reads them in BIST_STATUS.
 You start a session through the TAP (instruction BIST_RUN). The request
 crosses into ``core_clk``, the sequencer enters BIST and every engine starts.
 When every engine is done, ``done`` is set and crosses back into ``tck``, and
-the engine runs CLEAR and goes IDLE. ``done`` stays 1 until the next request
-or a core reset. The session length is derived under Budgets.
+the engine runs CLEAR and goes IDLE. ``done`` and the results stay until the
+next session starts, which clears them. A core reset leaves them as they are,
+so the result of a session can still be read after a core reset. The session
+length is derived under Budgets.
 
 TAP
 ---
@@ -624,10 +673,10 @@ and register layouts are in the Indigirka-BWE interface, section TAP.
 Floorplan
 =========
 
-The top is an L in a bounding box of about 555 x 320 um. The notch at the
-north-east, about 340 x 160 um, holds the tile's NoC router, which another
-team owns. These figures follow from the slice estimate and are redone from
-the first synthesis.
+The top is an L in a bounding box of about 580 x 320 um. The notch at the
+north-east, about 350 x 150 um, holds the tile's NoC router, which another
+team owns. These figures follow from the first synthesis, as derived under
+Budgets, and are redone from the placed design.
 
 ::
 
@@ -642,7 +691,7 @@ the first synthesis.
           | south strip: clock, reset, scan, BIST
    west: s0/s1_axis, core_clk     south: csr, TAP, scan, reg_clk
 
-The west strip, about 40 um wide, holds from north to south the output stage
+The west strip, about 50 um wide, holds from north to south the output stage
 and merge tree, then the input stages, hub maps, staging FIFOs, issue windows
 and dispatcher, and then the register port, TAP, BIST controller and reset
 logic. Its eight macros stand in one column at its east side with their pins
@@ -659,16 +708,20 @@ wiring to the south-edge pins of every slice. S0's south pins face the channel
 between S0 and S1. A margin east of S3 holds the ties for its unused
 pass-through inputs, and S0's east side does the same.
 
-Channels between partitions are at most 12 um. The width is the strip (40 um),
-three channels (36 um), three slices (468 um) and the margin east of S3, about
-555 um. The height is the south strip (10 um), S1 (150 um), the channel under
+Channels between partitions are at most 12 um. The width is the strip (50 um),
+three channels (36 um), three slices (489 um) and the margin east of S3, about
+580 um. The height is the south strip (10 um), S1 (150 um), the channel under
 S0 (10 um) and S0 (150 um), 320 um in all.
 
-Inside a slice the bank tiles stand in two columns, three on the east side and
-two on the west side, each macro beside its engine with its pins toward the
-spine. Three macros of 46.8 um stack to 140 um within the slice height of
-150 um. A sixth tail bank would need four in a column (187 um), which is why
-six banks need a new floorplan.
+Inside a slice the four bank tiles stand in two columns of two, each macro
+beside its engine with its pins toward the spine. Two macros of 46.8 um stack
+to about 98 um of the 150 um height, and the rest holds logic. The slice is
+kept at 150 um rather than cut to the two-macro column (about 108 um), because
+the taller slice keeps the L and the router's notch close to their planned
+shape, leaves the side edges room for their 720 pins and lets a column take a
+third macro. The floorplan therefore holds up to five tail banks (three macros
+of 46.8 um stack to 140 um). A sixth tail bank would need four in a column
+(187 um), which is why six banks need a new floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -706,16 +759,40 @@ TAP and stay in the south of the west strip. In shift mode ``core_clk`` and
 ``reg_clk`` are both 100 MHz and in phase, and the lockup latches take up the
 skew between chains of the two trees and between partitions.
 
+Integration
+===========
+
+These rules concern the units around the engine. The Indigirka-BWE interface
+gives the behaviour at the ports that they rest on.
+
+* A core reset or a BIST session abandons the tile in progress. The engine
+  takes beats again only after a new tile has started, and it counts every
+  beat it takes as part of that tile. The message unit must therefore restart
+  both streams at a tile boundary after a core reset or a BIST session, or the
+  rest of the abandoned tile would be added into the next one. The writeback
+  unit must discard the partial tile, which ends without ``tlast``.
+* CLEAR writes zero to the hub map after every core reset and every BIST
+  session, so you load the map again before the next tile.
+* Assert ``trst_n`` at power-up. BIST_STATUS shows a result only after a BIST
+  request made since the last ``trst_n``, and only ``trst_n`` clears that
+  record.
+* Hold ``csr_req`` low while ``reg_rst_n`` is asserted, and assert
+  ``core_rst_n`` and ``reg_rst_n`` after scan before mission use.
+
 Budgets
 =======
 
-The budgets below are derived by hand from the plan, the kit's LEF and
-Liberty, and the specification's limits. They are estimates until the first
-synthesis and placement give real figures. The macro figures rest on a
+The budgets below are derived by hand from the first synthesis (Yosys, ASAP7
+SS), the kit's LEF and Liberty, and the specification's limits. They are
+estimates until placement gives real figures. The macro figures rest on a
 typical-only model.
 
 Partition area
 --------------
+
+The first synthesis at three tail banks gave a slice 48,280 cells in
+6,219 um2, of which 7,172 flip-flops (DFFHQNx1, 0.2916 um2) take 2,091 um2.
+Scan insertion replaces them with SDFHx1 (0.3645 um2).
 
 .. list-table::
    :header-rows: 1
@@ -724,17 +801,31 @@ Partition area
      - Derivation
      - Area
    * - Macros
-     - 5 x 33.25 x 46.8 um
-     - 7,780 um2
-   * - Flip-flops
-     - about 9,000 scan flops (SDFHx1, 0.36 um2 each)
-     - about 3,300 um2
+     - 4 x 33.25 x 46.8 um
+     - 6,224 um2
    * - Cells, flip-flops included
-     - about 27,000 cells
-     - about 4,600 um2
+     - 48,280 cells, first synthesis
+     - 6,219 um2
+   * - Scan flip-flops
+     - 7,172 x (0.3645 - 0.2916) um2 more
+     - about 520 um2
    * - Core at 53%
-     - (4,600 + 7,780) / 0.53
-     - about 23,500 um2, 156 x 150 um
+     - (6,219 + 520 + 6,224) / 0.53
+     - about 24,500 um2, 163 x 150 um
+
+The core is about 4% larger than the plan's 23,500 um2. The cells take about
+2,100 um2 more than planned, and the macro that three tail banks save gives
+back 1,556 um2.
+
+West strip
+----------
+
+The top's own logic took about 6,000 um2 in the first synthesis at four tail
+banks. Its 10,244 flip-flops add about 750 um2 as scan flip-flops, so the strip
+holds about 6,750 um2 of cells. At 53% over the strip's 320 um height they need
+about 40 um of width. The column of eight macros (8.36 um wide) at the strip's
+east side, with room for the wiring to its pins, adds about 10 um, so the strip
+is about 50 um wide.
 
 Static IR drop
 --------------
@@ -783,7 +874,7 @@ last register.
 A slice edge carries 720 pins (321 of dispatch and 399 of readout). At the M4
 pitch of 48 nm a 150 um edge has about 3,100 tracks, so the pins take less than
 a quarter. The 276 output pins on the north edge of the west strip, about
-40 um long, take a third of its M5 tracks.
+50 um long, take about a quarter of its M5 tracks.
 
 Macro read path
 ---------------
@@ -828,20 +919,27 @@ parallel at 10 operations per word and background.
 
 The top engine uses 64-bit patterns for its register files, so the map macros
 get a seventh background whose low 32 bits repeat a solid one. The session
-therefore takes about 17,920 cycles plus a few cycles of crossing and the
-256 cycles of CLEAR, well within the limit of 50,000 cycles.
+therefore takes about 17,920 cycles plus a few cycles of crossing, well within
+the limit of 50,000 cycles. The CLEAR that follows it, about 260 cycles, is
+not part of the session.
 
 Merge and drain
 ---------------
 
-The merge takes 64 x 8 = 512 cycles and the drain NV = 1,024 cycles, 1,536 in
+The merge takes 64 x 8 = 512 cycles and the drain NV = 768 cycles, 1,280 in
 all. The limit of 1,600 cycles, counted from the second input ``tlast``
-accepted to the output ``tlast`` accepted with empty staging FIFOs, leaves 64
+accepted to the output ``tlast`` accepted with empty staging FIFOs, leaves 320
 cycles for the rest. That is the ``tlast`` beat's way to the issue window, the
-wait until the last edge is written back, the merge pipeline and the last
-read's round trip. The margin is small, so the drain issues its first reads
-while the merge's last beats are still in the adder tree, and the reservation
-register keeps the two apart at the output FIFO.
+wait until the last edge is written back (the sequencer waits for 16 cycles
+without a dispatched edge), the merge pipeline and the last read's round trip.
+The drain issues its first reads while the merge's last lanes are still in the
+adder tree, and the reservation register keeps the two apart at the output
+FIFO.
+
+The tile run puts the hubs at the last 64 vertices, so the drain issues its
+last read 64 cycles before its walk ends, and the run's figure (1,265 cycles)
+is below 1,280. With the hubs earlier in the tile the figure grows by up to
+those 64 cycles and stays within the limit.
 
 Drain return offsets
 --------------------
@@ -875,11 +973,73 @@ hub vertices and output backpressure.
 Throughput
 ----------
 
-With destinations uniform over the tile, the dispatcher sustains at least
+With destinations uniform over the tile, the dispatcher must sustain at least
 1.99 beats per cycle over both inputs in steady state, where issuing only the
-FIFO heads would reach about 1.56. The workload run sends at least 32,768
-beats per input, which is long enough for a steady shortfall of 0.01 beats per
-cycle to fill the 128-entry staging FIFOs.
+FIFO heads would reach about 1.56. The dispatcher's cycle model, at four tail
+banks with uniform destinations, gives the rates below for the size of the
+issue window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window entries per input
+     - Beats per cycle (dispatcher cycle model)
+   * - 4
+     - 1.986
+   * - 5
+     - 1.996
+   * - 8
+     - 1.9998
+
+The window is built with eight entries, and its prefetch buffer lets it take a
+new edge in every cycle. At three tail banks the model gives 1.998.
+
+The two staging FIFOs hold 256 edges, which absorb a steady shortfall of
+0.01 beats per cycle for about 25,600 cycles before ``tready`` falls. A rate
+taken from the first accepted beat would hide such a shortfall for that long.
+The workload run therefore sends 65,536 beats per input and takes
+``edge_beats_per_cycle`` over a steady window that starts 26,000 cycles after
+the first accepted beat and ends at the last accepted beat.
+
+Verification
+============
+
+The self-checking testbench drives ``indigirka_bwe`` and checks every output
+beat and register read against the reference model. Each run is selected with
+``+test=NAME``. The runs below were made in Verilator on the RTL at B = 3, and
+every one passes. No run on a netlist is reported here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - workload
+     - sustained traffic on both inputs, 65,536 beats each with 64 hubs, and
+       the edge rate
+   * - tile
+     - one tile ending with empty staging FIFOs, the hubs at the last 64
+       vertices, the highest vertex, and the merge and drain time
+   * - bist
+     - the TAP registers, a BIST session with a beat waiting and a START
+       ignored, the clear after it, and ``trst_n`` with ``tck`` stopped
+   * - hazards
+     - updates to one word at distances 1 to 7, hot hubs, and both inputs on
+       one vertex
+   * - numbers
+     - rounding, carries, cancellation, infinities, NaN and subnormals
+   * - registers
+     - every register, the map access and duplicate rules, and the counters
+   * - resets
+     - each reset alone in traffic and in accesses, then all three together
+       from random states
+   * - transfer_resets
+     - a core reset and a register reset in each cycle of a register
+       transfer
+   * - backpressure
+     - random output backpressure, and dropped and masked last beats
+   * - tiles
+     - back-to-back tiles, a base change, idle mode and a map reload
 
 .. list-table::
    :header-rows: 1
@@ -887,14 +1047,23 @@ cycle to fill the 128-entry staging FIFOs.
    * - Figure printed by the testbench
      - Run
      - Limit
-   * - ``edge_beats_per_cycle``, beats accepted on both inputs over the
-       cycles from the first to the last accepted beat
+     - Result, Verilator on RTL at B = 3
+   * - ``edge_beats_per_cycle``, beats accepted on both inputs per cycle over
+       the steady window
      - test=workload
      - at least 1.99
+     - 2.000
    * - ``merge_drain_cycles``, from the second input ``tlast`` accepted to the
        output ``tlast`` accepted, with empty staging FIFOs
      - test=tile
      - at most 1,600
+     - 1,265
    * - ``bist_cycles``, one BIST session
      - test=bist
      - at most 50,000
+     - 18,061
+
+``bist_cycles`` runs from the TAP's entry into Run-Test/Idle with BIST_RUN to
+the capture that first shows ``done``. The bench polls ``done`` through the
+TAP about every 100 ns, so the figure can be up to about 120 cycles above the
+session's own length.

@@ -138,7 +138,7 @@ module bwe_output_stage
   assign reserved_popped = reserved_kept - 1'b1;
 
   // Pointers and occupancy
-  assign load = stored_any_q && (!valid_q || m_axis_tready);
+  assign load = stored_any_q && !flush && (!valid_q || m_axis_tready);
   assign entry_available = reserved_q != COUNT_BITS'(DEPTH);
 
   always_ff @(posedge core_clk) begin
@@ -174,8 +174,10 @@ module bwe_output_stage
     m_axis_tuser <= {head.hub, active_base, head.vertex};
   end
 
+  // Keep a presented beat through a flush until it is accepted, since an
+  // AXI4-Stream source may not withdraw tvalid without a transfer
   always_ff @(posedge core_clk) begin
-    if (core_rst || flush) begin
+    if (core_rst) begin
       valid_q <= 1'b0;
       last_q <= 1'b0;
     end else if (load) begin

@@ -45,9 +45,9 @@ module bwe_tile_sequencer
     BIST  = 6'b100000
   } state_t;
 
-  // Issue the clear only when the slices have left reset, which reaches them
-  // through two more registers than the top, and wait CLEAR_WAIT after the
-  // slice 0 command, which leaves S0_DELAY cycles after the others
+  // Reset reaches the slices through two more registers than the top, so the
+  // clear leaves a few cycles into CLEAR. CLEAR_WAIT counts from the slice 0
+  // command, which leaves S0_DELAY cycles after the others.
   localparam int CLEAR_ISSUE = 4;
   localparam int CLEAR_CYCLES = CLEAR_ISSUE + 1 + S0_DELAY + CLEAR_WAIT;
 
@@ -148,7 +148,7 @@ module bwe_tile_sequencer
   assign sequencer_state = state_q;
   assign active_base = active_base_q;
   assign tile_start = tile_start_q;
-  assign tile_inc = tile_end;
+  assign tile_inc = tile_end && (state_q == DRAIN);
   assign accum = state_q == ACCUM;
   assign edge_flush = state_q == CLEAR;
   assign unit_flush = state_q == CLEAR || state_q == BIST;
