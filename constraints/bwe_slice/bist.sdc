@@ -1,0 +1,12 @@
+# Slice partition, memory BIST
+
+# core clock
+create_clock -name core_clk -period 1176 [get_ports core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# test controls
+# Hold scan_en low, since the March engines run with the chains in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+# Hold test_mode low, since BIST_RUN is a different instruction from SCAN_MODE.
+set_case_analysis 0 [get_ports test_mode]

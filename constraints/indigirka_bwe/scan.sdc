@@ -1,0 +1,23 @@
+# Top level, scan paths between clocks
+
+# The chains exist once the flow has stitched them. A netlist from before that
+# step has no SI pins, and no scan path between clocks.
+if {[llength [get_pins -quiet */SI]]} {
+  set core_scan_inputs [concat \
+    [get_pins -of_objects [all_registers -clock core_clk -cells] -filter "lib_pin_name == SI"] \
+    [get_pins u_slice*/scan_in*]]
+  set register_scan_inputs [get_pins -of_objects [all_registers -clock reg_clk -cells] -filter "lib_pin_name == SI"]
+
+  # Bound the scan paths from reg_clk into core_clk within one core period.
+  # They end at SI pins, or at a slice's scan_in, which a scan flop selects
+  # only while scan_en is high, so they carry no data in the modes that read
+  # this file. Shift times them with both clocks in phase.
+  set_max_delay -ignore_clock_latency 1176 -from [get_clocks reg_clk] -to $core_scan_inputs
+  # Drop their hold check for the same reason.
+  set_false_path -hold -from [get_clocks reg_clk] -to $core_scan_inputs
+
+  # Bound the scan paths from core_clk into reg_clk within one core period, as above.
+  set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to $register_scan_inputs
+  # Drop their hold check for the same reason.
+  set_false_path -hold -from [get_clocks core_clk] -to $register_scan_inputs
+}
