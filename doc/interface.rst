@@ -533,7 +533,8 @@ provided. Outside Shift-IR and Shift-DR, and after ``trst_n``, ``tdo`` is 0.
      - SCAN_MODE
      - bypass
      - 1
-     - ``test_mode`` is 1 while this instruction is current
+     - ``test_mode`` is 1 while this instruction is current, and every SRAM
+       macro is disabled
    * - ``4'b0011``
      - BIST_RUN
      - bypass
@@ -649,9 +650,12 @@ Top chain ``4s + c`` on ``scan_in[4s+c]`` and ``scan_out[4s+c]`` is a segment
 of top flops followed by chain ``c`` of slice ``s``. The chains exist in the
 netlist after scan insertion. In the RTL the scan outputs are 0. You shift with
 ``test_mode`` at 1 (instruction SCAN_MODE) and ``scan_en`` at 1, with
-``core_clk`` and ``reg_clk`` at 100 MHz and in phase. Each chain inverts, as
-every scan flop has only a QN output. After scan the mission state is
-undefined, so you assert ``core_rst_n`` and ``reg_rst_n`` before mission use.
+``core_clk`` and ``reg_clk`` at 100 MHz and in phase. While ``test_mode`` is 1,
+every SRAM macro is disabled, so shift and capture neither write a macro nor
+change its read data, and each macro's outputs hold the last word read. Each
+chain inverts, as every scan flop has only a QN output. After scan the mission
+state is undefined, so you assert ``core_rst_n`` and ``reg_rst_n`` before
+mission use.
 
 Requests that meet
 ==================
@@ -974,7 +978,7 @@ with slot 0 in the low bits.
      - 1
      - in
      - static
-     - test mode from the TAP
+     - test mode from the TAP, which disables the slice's macros while it is 1
    * - ``scan_in``
      - 4
      - in

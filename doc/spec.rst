@@ -573,8 +573,11 @@ Memories
 ========
 
 Every macro sits behind a wrapper that holds its BIST collar, so the functional
-and BIST sides share one mux in front of the macro. The wrappers are the only
-places where macros are instantiated.
+and BIST sides share one mux in front of the macro. While ``test_mode`` is 1
+(instruction SCAN_MODE), the collar also holds the macro's enables low after
+the mux, so scan shift and capture never write a macro and its outputs keep
+the last word read. The wrappers are the only places where macros are
+instantiated.
 
 .. list-table::
    :header-rows: 1

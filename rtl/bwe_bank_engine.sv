@@ -3,6 +3,7 @@ module bwe_bank_engine (
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
+  input  logic test_mode,
 
   // edge slots and commands from the dispatch registers
   input  logic [1:0] update_take,
@@ -112,6 +113,7 @@ module bwe_bank_engine (
   bwe_bank_ram u_ram (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .ce(ram_ce),
     .we(ram_we),
     .addr(ram_addr),

@@ -2,6 +2,7 @@
 module bwe_bank_ram (
   input  logic clk,
   input  logic rst,
+  input  logic test_mode,
 
   // functional port, driven from registers
   input  logic ce,
@@ -35,6 +36,7 @@ module bwe_bank_ram (
   ) u_collar (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .bist_start(bist_start),
     .bist_active(bist_active),
     .bist_op_valid(bist_op_valid),

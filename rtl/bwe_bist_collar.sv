@@ -8,6 +8,7 @@ module bwe_bist_collar #(
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        test_mode,
   input  logic                        bist_start,
   input  logic                        bist_active,
   input  logic                        bist_op_valid,
@@ -39,7 +40,9 @@ module bwe_bist_collar #(
   assign bist_ce = bist_op_valid && (32'(bist_op_addr) < DEPTH);
 
   // Select the macro inputs
-  assign ram_ce = bist_active ? bist_ce : func_ce;
+  // Hold the macro disabled while test_mode is 1, so that scan shift and
+  // capture neither write it nor change its read data.
+  assign ram_ce = (bist_active ? bist_ce : func_ce) && !test_mode;
   assign ram_we = bist_active ? bist_op_write : func_we;
   assign ram_addr = bist_active ? bist_op_addr[ADDR_BITS-1:0] : func_addr;
   assign ram_wd = bist_active ? bist_op_data[WIDTH-1:0] : func_wd;

@@ -8,6 +8,7 @@ module bwe_bist_collar_regfile #(
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        test_mode,
   input  logic                        bist_start,
   input  logic                        bist_active,
   input  logic                        bist_op_valid,
@@ -43,13 +44,15 @@ module bwe_bist_collar_regfile #(
   assign bist_select = bist_op_valid && (32'(bist_op_addr) < DEPTH);
 
   // Select the write port
-  assign ram_wen = bist_active ? (bist_select && bist_op_write) : func_wen;
+  // Hold both ports disabled while test_mode is 1, so that scan shift and
+  // capture neither write the macro nor change its read data.
+  assign ram_wen = (bist_active ? (bist_select && bist_op_write) : func_wen) && !test_mode;
   assign ram_waddr = bist_active ? bist_op_addr[ADDR_BITS-1:0] : func_waddr;
   assign ram_wdata = bist_active ? bist_op_data[WIDTH-1:0] : func_wdata;
   assign ram_wmask = bist_active ? {WIDTH{1'b1}} : func_wmask;
 
   // Select the read port
-  assign ram_ren = bist_active ? (bist_select && !bist_op_write) : func_ren;
+  assign ram_ren = (bist_active ? (bist_select && !bist_op_write) : func_ren) && !test_mode;
   assign ram_raddr = bist_active ? bist_op_addr[ADDR_BITS-1:0] : func_raddr;
 
   // Remember each BIST read

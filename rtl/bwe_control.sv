@@ -145,6 +145,7 @@ module bwe_control
   bwe_hub_map u_hub_map (
     .clk(core_clk),
     .rst(core_rst),
+    .test_mode(test_mode),
     .sequencer_state(sequencer_state),
     .map_clear_start(map_clear_start),
     .map_clear_done(map_clear_done),

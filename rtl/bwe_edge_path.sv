@@ -5,6 +5,7 @@ module bwe_edge_path
   input  logic         core_clk,
   input  logic         core_rst,
   input  logic         scan_en,
+  input  logic         test_mode,
   input  logic [159:0] s0_axis_tdata,
   input  logic         s0_axis_tvalid,
   input  logic         s0_axis_tlast,
@@ -165,6 +166,7 @@ module bwe_edge_path
     bwe_staging_fifo u_staging_fifo (
       .core_clk(core_clk),
       .core_rst(core_rst),
+      .test_mode(test_mode),
       .flush(flush),
       .lanes_write(beat_valid[n]),
       .lanes_write_data(beat_lanes[n]),

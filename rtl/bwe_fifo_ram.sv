@@ -2,6 +2,7 @@
 module bwe_fifo_ram (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic        wen,
   input  logic [6:0]  waddr,
   input  logic [63:0] wdata,
@@ -37,6 +38,7 @@ module bwe_fifo_ram (
   ) u_collar (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .bist_start(bist_start),
     .bist_active(bist_active),
     .bist_op_valid(bist_op_valid),

@@ -2,6 +2,7 @@
 module bwe_hub_map (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic [5:0]  sequencer_state,
   input  logic        map_clear_start,
   output logic        map_clear_done,
@@ -235,6 +236,7 @@ module bwe_hub_map (
     bwe_map_ram u_map_ram (
       .clk(clk),
       .rst(rst),
+      .test_mode(test_mode),
       .ce(ram_ce[c]),
       .we(ram_we),
       .addr(ram_addr[c]),

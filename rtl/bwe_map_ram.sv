@@ -2,6 +2,7 @@
 module bwe_map_ram (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -33,6 +34,7 @@ module bwe_map_ram (
   ) u_collar (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .bist_start(bist_start),
     .bist_active(bist_active),
     .bist_op_valid(bist_op_valid),

@@ -59,6 +59,8 @@ module bwe_slice
   localparam int HUB_BANK = TAIL_BANKS;
 
   // Register reset, strap and BIST start at the pins
+  // test_mode is static in every mode and is used straight from its pin,
+  // because a flop here would join a scan chain and enable the macros in shift.
   logic core_rst;
   logic [1:0] slice_id_q;
   logic bist_start_q;
@@ -192,6 +194,7 @@ module bwe_slice
       .clk(core_clk),
       .rst(core_rst),
       .scan_en(scan_en),
+      .test_mode(test_mode),
       .update_take(update_take[b]),
       .update_word(word_q),
       .update_lanes(lanes_q),

@@ -2,6 +2,7 @@
 module bwe_staging_fifo (
   input  logic         core_clk,
   input  logic         core_rst,
+  input  logic         test_mode,
   input  logic         flush,
   input  logic         lanes_write,
   input  logic [127:0] lanes_write_data,
@@ -205,6 +206,7 @@ module bwe_staging_fifo (
   bwe_fifo_ram u_lanes_low (
     .clk(core_clk),
     .rst(core_rst),
+    .test_mode(test_mode),
     .wen(lanes_write),
     .waddr(write_pointer_q),
     .wdata(lanes_write_data[63:0]),
@@ -226,6 +228,7 @@ module bwe_staging_fifo (
   bwe_fifo_ram u_lanes_high (
     .clk(core_clk),
     .rst(core_rst),
+    .test_mode(test_mode),
     .wen(lanes_write),
     .waddr(write_pointer_q),
     .wdata(lanes_write_data[127:64]),
@@ -247,6 +250,7 @@ module bwe_staging_fifo (
   bwe_fifo_ram u_meta (
     .clk(core_clk),
     .rst(core_rst),
+    .test_mode(test_mode),
     .wen(meta_write_q),
     .waddr(meta_write_address_q),
     .wdata({{(64 - META_BITS){1'b0}}, meta_write_data_q}),

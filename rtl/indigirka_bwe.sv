@@ -241,6 +241,7 @@ module indigirka_bwe
     .core_clk(core_clk),
     .core_rst(core_rst),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .s0_axis_tdata(s0_axis_tdata),
     .s0_axis_tvalid(s0_axis_tvalid),
     .s0_axis_tlast(s0_axis_tlast),
