@@ -31,3 +31,8 @@ set_false_path -hold -from [get_ports scan_en]
 set_max_delay -ignore_clock_latency 1176 -from [get_cells u_control.u_tap.test_mode_q_reg] -to [get_clocks core_clk]
 # Drop the hold check of test_mode for the same reason.
 set_false_path -hold -from [get_cells u_control.u_tap.test_mode_q_reg] -to [get_clocks core_clk]
+
+# Drop the setup check from scan_in at core speed. It reaches only SI pins and
+# the slices' scan_in, which matter only in shift, whose 10 ns period the
+# shift SDC times. The hold check stays for hold repair.
+set_false_path -setup -from [get_ports scan_in*]

@@ -21,3 +21,9 @@ if {[llength [get_pins -quiet */SI]]} {
   # Drop their hold check for the same reason.
   set_false_path -hold -from [get_clocks core_clk] -to $register_scan_inputs
 }
+
+# Drop the setup check from the scan inputs in these modes. scan_in reaches
+# only SI pins and the slices' scan_in, which a scan flop selects only while
+# scan_en is high, and these modes hold scan_en at 0, so no functional state
+# sensitizes the path. Shift times it at 10 ns, and the hold check stays.
+set_false_path -setup -from [get_ports scan_in*]

@@ -1,0 +1,125 @@
+# Indigirka-BWE implementation flow
+
+SHELL := /bin/bash
+LEVELS := bwe_slice indigirka_bwe
+LEVEL ?= bwe_slice
+BUILD := build
+THREADS := 4
+
+include $(foreach level,$(LEVELS),flow/config/$(level).mk)
+
+RTL_FILES := rtl/bwe_pkg.sv $(filter-out rtl/bwe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PLATFORM_FILES := flow/config/platform.tcl
+SESSION_FILES := flow/open.tcl $(PLATFORM_FILES)
+TOOLS := $(shell yosys -V; openroad -version)
+OPENROAD := openroad -no_splash -threads $(THREADS) -exit
+YOSYS := yosys
+
+.PHONY: all ci ci-flow ci-signoff ci-early ci-checks clean FORCE
+all: slice-place slice-abstract slice-image slice-report top-place top-image top-report
+
+# Run one stage: $(1) level, $(2) stage, $(3) command
+run_stage = @LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) SDC_FILES="$($(1)_SDC_FILES)" RTL_FILES="$(RTL_FILES)" \
+	flow/run.sh $(BUILD)/$(1) $(2) $(3)
+
+# Stamp a stage's inputs: $(1) level, $(2) stage, $(3) inputs
+define stamp_rule
+$(BUILD)/$(1)/$(2).inputs: $(3) FORCE | $(BUILD)/$(1)
+	@flow/stamp.sh $$@ "$(TOOLS) $($(1)_SDC_FILES)" $(3)
+endef
+
+# Rules of one level
+define level_rules
+$(BUILD)/$(1):
+	mkdir -p $$@
+
+$(call stamp_rule,$(1),synth,flow/synth.tcl $(PLATFORM_FILES) flow/config/$(1).tcl $(RTL_FILES))
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
+	$(call run_stage,$(1),synth,$(YOSYS) -c flow/synth.tcl)
+
+$(call stamp_rule,$(1),floorplan,flow/floorplan.tcl flow/floorplan_$(1).tcl flow/scan.tcl $(SESSION_FILES) flow/config/$(1).tcl $(wildcard constraints/$(1)/*.sdc) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/synth.v)
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.inputs
+	$(call run_stage,$(1),floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(call stamp_rule,$(1),pdn,flow/pdn.tcl flow/pdn_$(1).tcl $(SESSION_FILES) flow/config/$(1).tcl $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/floorplan.odb)
+$(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.inputs
+	$(call run_stage,$(1),pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(call stamp_rule,$(1),global_place,flow/global_place.tcl flow/scan.tcl flow/scan_$(1).tcl $(SESSION_FILES) flow/config/$(1).tcl $(wildcard constraints/$(1)/*.sdc) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/pdn.odb)
+$(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.inputs
+	$(call run_stage,$(1),global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(call stamp_rule,$(1),place,flow/place.tcl $(SESSION_FILES) flow/config/$(1).tcl $(wildcard constraints/$(1)/*.sdc) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/global_place.odb)
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
+	$(call run_stage,$(1),place,$(OPENROAD) flow/place.tcl)
+
+$(call stamp_rule,$(1),cts,flow/cts.tcl $(SESSION_FILES) flow/config/$(1).tcl $(wildcard constraints/$(1)/*.sdc) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/place.odb)
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs
+	$(call run_stage,$(1),cts,$(OPENROAD) flow/cts.tcl)
+
+$(call stamp_rule,$(1),route,flow/route.tcl $(SESSION_FILES) flow/config/$(1).tcl $(wildcard constraints/$(1)/*.sdc) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/cts.odb)
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
+	$(call run_stage,$(1),route,$(OPENROAD) flow/route.tcl)
+
+$(call stamp_rule,$(1),image,flow/image.tcl $(SESSION_FILES) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/place.odb)
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/image.inputs
+	$(call run_stage,$(1),image,env STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl)
+
+$(call stamp_rule,$(1),report,flow/report_timing.tcl $(SESSION_FILES) $(wildcard constraints/$(1)/*.sdc) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/place.odb)
+$(BUILD)/$(1)/place_func.timing.rpt: $(BUILD)/$(1)/report.inputs
+	$(call run_stage,$(1),report,env STAGE=place MODE=func CORNERS=SS SDC_FILES="$($(1)_FUNC_SDC_FILES)" $(OPENROAD) flow/report_timing.tcl)
+
+.PHONY: $($(1)_NAME)-synth $($(1)_NAME)-floorplan $($(1)_NAME)-pdn $($(1)_NAME)-global-place $($(1)_NAME)-place $($(1)_NAME)-cts $($(1)_NAME)-route $($(1)_NAME)-image $($(1)_NAME)-report
+$($(1)_NAME)-synth: $(BUILD)/$(1)/synth.v
+$($(1)_NAME)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$($(1)_NAME)-pdn: $(BUILD)/$(1)/pdn.odb
+$($(1)_NAME)-global-place: $(BUILD)/$(1)/global_place.odb
+$($(1)_NAME)-place: $(BUILD)/$(1)/place.odb
+$($(1)_NAME)-cts: $(BUILD)/$(1)/cts.odb
+$($(1)_NAME)-route: $(BUILD)/$(1)/route.odb
+$($(1)_NAME)-image: $(BUILD)/$(1)/place.png
+$($(1)_NAME)-report: $(BUILD)/$(1)/place_func.timing.rpt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Slice abstract for the top, one session per corner
+$(eval $(call stamp_rule,bwe_slice,abstract,flow/abstract.tcl $(SESSION_FILES) flow/config/bwe_slice.tcl $(wildcard constraints/bwe_slice/*.sdc) $(BUILD)/bwe_slice/place.odb))
+$(indigirka_bwe_BLOCK_VIEWS) &: $(BUILD)/bwe_slice/abstract.inputs
+	$(call run_stage,bwe_slice,abstract_SS,env CORNERS=SS SDC_FILES=$(bwe_slice_VIEW_SDC) $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,bwe_slice,abstract_FF,env CORNERS=FF SDC_FILES=$(bwe_slice_VIEW_SDC) $(OPENROAD) flow/abstract.tcl)
+.PHONY: slice-abstract
+slice-abstract: $(BUILD)/bwe_slice/bwe_slice.lef
+
+# Stages of the level named by LEVEL
+STAGES := synth floorplan pdn global-place place cts route image report
+.PHONY: $(STAGES)
+$(STAGES): %: $($(LEVEL)_NAME)-%
+
+# The slice through global placement, with its checks of constraints, macros and grid
+ci-flow: slice-global-place
+
+# Continuous integration, the test command that the README names
+ci: ci-signoff ci-flow ci-early ci-checks
+
+# Check the sources, the bench, its coverage and its mutants
+ci-signoff:
+	signoff run signoff/indigirka_bwe.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_indigirka_bwe -j $(THREADS)
+	signoff run signoff/bwe_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_bwe_slice -j $(THREADS)
+
+# Hold each level's constraints to the limits before routing
+ci-early: ci-flow $(BUILD)/indigirka_bwe/synth.v
+	signoff run signoff/bwe_slice.toml --early $(BUILD)/bwe_slice/global_place.odb --out $(BUILD)/signoff/early_bwe_slice -j $(THREADS)
+	signoff run signoff/indigirka_bwe.toml --early $(BUILD)/indigirka_bwe/synth.v --out $(BUILD)/signoff/early_indigirka_bwe -j $(THREADS)
+
+# Hold the placed slice to the floorplan and scan targets, and show that the check fails on a damaged copy
+ci-checks: ci-flow
+	LEVEL=bwe_slice PLACED_STAGE=global_place openroad -no_init -exit scripts/check_floorplan.tcl
+	PLACED_STAGE=global_place tclsh scripts/check_floorplan_case.tcl bwe_slice tests/cases/floorplan_bad_slice.tcl orientation keep-out "pin sides" "chain "
+
+include flow/backend.mk
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+FORCE:

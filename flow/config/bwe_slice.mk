@@ -1,0 +1,7 @@
+# Slice partition, make settings
+
+bwe_slice_NAME := slice
+bwe_slice_SDC_FILES := constraints/bwe_slice/flow.sdc
+bwe_slice_VIEW_SDC := constraints/bwe_slice/views.sdc
+bwe_slice_BLOCK_VIEWS :=
+bwe_slice_FUNC_SDC_FILES := constraints/bwe_slice/func.sdc constraints/bwe_slice/drivers.sdc constraints/bwe_slice/interfaces.sdc

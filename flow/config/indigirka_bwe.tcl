@@ -1,0 +1,53 @@
+# Top level settings
+
+set design_top indigirka_bwe
+set blackbox_modules {bwe_slice}
+set slice_dir [expr {[info exists ::env(SLICE_DIR)] ? $::env(SLICE_DIR) : "build/bwe_slice"}]
+set block_lefs [list $slice_dir/bwe_slice.lef]
+proc block_libs {corner} {
+  global slice_dir
+  return [list $slice_dir/bwe_slice_$corner.lib]
+}
+
+# clocks
+set clock_port core_clk
+set clock_period_ps 1176
+
+# synthesis, with a delay target below the period that leaves room for wires
+set carry_map han-carlson
+set abc_delay_target_ps 800
+
+# floorplan of the L
+set core_margin_um 2.16
+set west_strip_density 0.55
+set channel_um 10.8
+set south_strip_um 10.8
+set north_margin_um 4.32
+set east_margin_um 6.48
+set macro_gap_um 2.16
+set staging_macro_offset_um 10.8
+
+# power grid: M7 straps over everything, and an M8 and M9 mesh whose
+# supply and ground straps alternate every 25 um under bumps on a 50 um pitch
+set grid_stripes {
+  M7 {width 0.544 spacing 2.156 pitch 5.4 offset 1.0}
+  M8 {width 1.6 spacing 23.4 pitch 50 offset 12.5}
+  M9 {width 1.6 spacing 23.4 pitch 50 offset 12.5}
+}
+
+# bumps, each a strap length of M9 under the pad
+set bump_pitch_um 50
+set bump_offset_um 25
+set bump_size_um 16
+
+# scan
+set scan_clocks {core_clk reg_clk}
+set scan_chains 16
+set scan_band_um 10
+
+# placement
+set place_density 0.60
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
