@@ -117,8 +117,6 @@ ci-checks: ci-flow
 	LEVEL=bwe_slice PLACED_STAGE=global_place openroad -no_init -exit scripts/check_floorplan.tcl
 	PLACED_STAGE=global_place tclsh scripts/check_floorplan_case.tcl bwe_slice tests/cases/floorplan_bad_slice.tcl orientation keep-out "pin sides" "chain "
 
-include flow/backend.mk
-
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
