@@ -54,9 +54,11 @@
       "rtl/bwe_tile_sequencer.sv",
       "rtl/indigirka_bwe.sv",
       "model/bwe_model_pkg.sv",
+      "tb/bwe_fault_pkg.sv",
       "tb/bwe_report_pkg.sv",
       "tb/bwe_register_pkg.sv",
       "tb/bwe_stimulus_pkg.sv",
+      "tb/bwe_number_pkg.sv",
       "tb/bwe_tap_pkg.sv",
       "tb/bwe_edge_source.sv",
       "tb/bwe_register_master.sv",

@@ -51,6 +51,9 @@ package bwe_model_pkg;
     MAP_REFUSED_DUPLICATE
   } map_outcome_t;
 
+  // most terms a lane of a hub fed by one input may take for the replica check
+  localparam int HUB_PLACEMENT_TERMS = 4;
+
   // Widen a BF16 lane, flushing a subnormal to zero with its sign
   function automatic logic [31:0] bf16_to_fp32(logic [15:0] value);
     if (value[14:7] == 8'd0) begin
@@ -207,6 +210,7 @@ package bwe_model_pkg;
     longint magnitude [1024][8];
     bit fractional [1024][8];
     bit [1:0] sources [1024];
+    logic [15:0] hub_terms [1024][8][$];
     bit is_hub [1024];
     bit emitted [1024];
     int hub_order [$];
@@ -237,6 +241,10 @@ package bwe_model_pkg;
       longint size;
       sum[vertex][lane] = fp32_add(sum[vertex][lane], bf16_to_fp32(value));
       sources[vertex][input_index] = 1'b1;
+      // Adding -0 leaves every replica value as it is, so it takes no place among the terms
+      if (is_hub[vertex] && value != 16'h8000) begin
+        hub_terms[vertex][lane].push_back(value);
+      end
       size = bf16_integer_magnitude(value);
       if (size < 0) begin
         fractional[vertex][lane] = 1;
@@ -256,6 +264,41 @@ package bwe_model_pkg;
         end
       end
       return 1;
+    endfunction
+
+    // A hub fed by one input with at most four terms a lane has a known set of results
+    function bit placement_checked(int vertex);
+      if (!is_hub[vertex] || sources[vertex] == 2'b11) begin
+        return 0;
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        if (hub_terms[vertex][lane].size() > HUB_PLACEMENT_TERMS) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // Whether some spread of a hub lane's terms over the slice replicas, each in
+    // arrival order, merges to the value as (r0 + r1) + (r2 + r3)
+    function bit hub_lane_allowed(int vertex, int lane, logic [31:0] value);
+      logic [31:0] replica [4];
+      int count;
+      int target;
+      count = hub_terms[vertex][lane].size();
+      for (int placement = 0; placement < (1 << (2 * count)); placement++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          replica[slice] = 32'd0;
+        end
+        for (int k = 0; k < count; k++) begin
+          target = (placement >> (2 * k)) & 3;
+          replica[target] = fp32_add(replica[target], bf16_to_fp32(hub_terms[vertex][lane][k]));
+        end
+        if (fp32_add(fp32_add(replica[0], replica[1]), fp32_add(replica[2], replica[3])) == value) begin
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     function logic [255:0] expected_word(int vertex);
@@ -438,16 +481,21 @@ package bwe_model_pkg;
         if (current.emitted[vertex]) begin
           problem = {problem, $sformatf(" vertex %0d left twice;", vertex)};
         end
-        if (!current.order_free_exact(vertex)) begin
-          problem = {problem, $sformatf(" bench fault: vertex %0d mixes inputs or is a hub and its sum is not exact in every order;", vertex)};
-        end
         expected = current.expected_word(vertex);
-        if (data != expected) begin
+        if (current.order_free_exact(vertex)) begin
           for (int lane = 0; lane < 8; lane++) begin
             if (data[32 * lane +: 32] != expected[32 * lane +: 32]) begin
               problem = {problem, $sformatf(" vertex %0d lane %0d sum %08h, expected %08h;", vertex, lane, data[32 * lane +: 32], expected[32 * lane +: 32])};
             end
           end
+        end else if (current.placement_checked(vertex)) begin
+          for (int lane = 0; lane < 8; lane++) begin
+            if (!current.hub_lane_allowed(vertex, lane, data[32 * lane +: 32])) begin
+              problem = {problem, $sformatf(" hub vertex %0d lane %0d sum %08h, expected %08h or another spread over the replicas;", vertex, lane, data[32 * lane +: 32], expected[32 * lane +: 32])};
+            end
+          end
+        end else begin
+          problem = {problem, $sformatf(" bench fault: vertex %0d mixes inputs or is a hub and its sum is not exact in every order;", vertex)};
         end
         current.emitted[vertex] = 1;
       end

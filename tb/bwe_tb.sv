@@ -10,6 +10,7 @@ module bwe_tb;
   import bwe_register_pkg::*;
   import bwe_tap_pkg::*;
   import bwe_report_pkg::*;
+  import bwe_number_pkg::*;
 
   localparam real REG_PERIOD = 4.0;
   localparam real REG_START = 0.37;
@@ -18,6 +19,8 @@ module bwe_tb;
   localparam longint STEADY_START = 26000;
   localparam longint RESET_REACH = 8;
   localparam int TILE_TIMEOUT = 400000;
+  localparam longint BIST_CYCLE_SLACK = 250;
+  localparam int DENSE_CASES = 128;
 
   // run settings
   real core_period;
@@ -583,6 +586,83 @@ module bwe_tb;
     registers.check_counters();
   endtask
 
+  // Give the BIST_STATUS fields that the bench's stuck bits call for
+  function automatic logic [8:0] expected_bist_result(int macro);
+    bwe_fault_pkg::stuck_bit_t fault;
+    if (macro < 4 * SLICE_MACROS) begin
+      fault = bwe_fault_pkg::bank_fault;
+    end else if (macro < 4 * SLICE_MACROS + 2) begin
+      fault = bwe_fault_pkg::map_fault;
+    end else begin
+      fault = bwe_fault_pkg::fifo_fault;
+    end
+    if (!fault.enable) begin
+      return 9'd0;
+    end
+    return {8'(fault.address), 1'b1};
+  endfunction
+
+  // Wait for a requested session to end and check every macro's result
+  task automatic finish_bist_session(string what, realtime request_time, output longint cycles);
+    logic [511:0] data_out;
+    bit done;
+    int polls;
+    int fails;
+    logic [8:0] expected;
+    logic [8:0] seen;
+
+    // The register reads zero from the request until the session ends
+    load_instruction(IR_BIST_STATUS, "BIST_STATUS");
+    tap.shift_dr(512'd0, BIST_STATUS_BITS, data_out);
+    if (data_out[BIST_STATUS_BITS - 1:0] != 0) begin
+      fail($sformatf("%s: BIST_STATUS is not all zero while the session runs", what));
+    end
+    done = 0;
+    polls = 0;
+    while (!done && polls < 1500) begin
+      tap.shift_dr(512'd0, 1, data_out);
+      done = data_out[0];
+      polls++;
+    end
+    cycles = longint'((tap.capture_time - request_time) / core_period);
+    if (!done) begin
+      fail($sformatf("%s: BIST did not finish", what));
+    end
+
+    // Check each macro's fail flag and first failing address
+    tap.shift_dr(512'd0, BIST_STATUS_BITS, data_out);
+    fails = 0;
+    for (int m = 0; m < MACRO_COUNT; m++) begin
+      expected = expected_bist_result(m);
+      seen = data_out[1 + 9 * m +: 9];
+      if (seen[0]) begin
+        fails++;
+      end
+      if (seen !== expected) begin
+        fail($sformatf("%s: macro %0d reports fail %b at address %0d, expected fail %b at address %0d", what, m, seen[0], seen[8:1], expected[0], expected[8:1]));
+      end
+    end
+    if (data_out[0] !== 1'b1) begin
+      fail($sformatf("%s: BIST_STATUS done fell", what));
+    end
+    bwe_fault_pkg::clear_faults();
+    note($sformatf("%s: done after about %0d core cycles, %0d of %0d macros fail", what, cycles, fails, MACRO_COUNT));
+  endtask
+
+  // Run a session from idle and compare its length with the first session's
+  task automatic run_bist_session(string what, longint clean_cycles);
+    realtime request_time;
+    longint cycles;
+    load_instruction(IR_BIST_RUN, "BIST_RUN");
+    request_time = tap.idle_entry_time;
+    model.bist_session();
+    note($sformatf("%s: requested", what));
+    finish_bist_session(what, request_time, cycles);
+    if (cycles < clean_cycles - BIST_CYCLE_SLACK || cycles > clean_cycles + BIST_CYCLE_SLACK) begin
+      fail($sformatf("%s: took about %0d core cycles, the first session %0d", what, cycles, clean_cycles));
+    end
+  endtask
+
   // BIST through the TAP, then TAP resets with TCK stopped
   task automatic run_bist();
     int hubs[$];
@@ -590,11 +670,9 @@ module bwe_tb;
     logic [511:0] data_out;
     logic [3:0] captured;
     bit unused;
-    bit done;
     realtime request_time;
-    int polls;
-    int fails;
-    watchdog_limit = 90000;
+    longint clean_cycles;
+    watchdog_limit = 140000;
     bring_up();
 
     // TAP after reset
@@ -635,33 +713,8 @@ module bwe_tb;
     registers.check_status(STATE_BIST);
     registers.write_map(75, 32'h0000_0085, 0, MAP_REFUSED_BUSY);
     registers.write(ADDR_CTRL, 32'h1, 0);
-    load_instruction(IR_BIST_STATUS, "BIST_STATUS");
-    done = 0;
-    polls = 0;
-    while (!done && polls < 1500) begin
-      tap.shift_dr(512'd0, 1, data_out);
-      done = data_out[0];
-      polls++;
-    end
-    if (!done) begin
-      fail("BIST did not finish");
-    end
-    $display("FIGURE bist_cycles %0d", longint'((tap.capture_time - request_time) / core_period));
-    tap.shift_dr(512'd0, BIST_STATUS_BITS, data_out);
-    fails = 0;
-    for (int m = 0; m < MACRO_COUNT; m++) begin
-      if (data_out[1 + 9 * m] !== 1'b0) begin
-        fails++;
-        fail($sformatf("BIST: macro %0d fails at address %0d", m, data_out[9 * m + 2 +: 8]));
-      end
-    end
-    if (data_out[0] !== 1'b1) begin
-      fail("BIST_STATUS done fell");
-    end
-    if (fails == 0 && data_out[BIST_STATUS_BITS - 1:1] != 0) begin
-      fail("BIST_STATUS holds address bits although every macro passed");
-    end
-    note($sformatf("bist: done, %0d of %0d macros fail", fails, MACRO_COUNT));
+    finish_bist_session("bist: first session", request_time, clean_cycles);
+    $display("FIGURE bist_cycles %0d", clean_cycles);
 
     // clear after the session, registers kept
     registers.wait_idle();
@@ -675,6 +728,16 @@ module bwe_tb;
     registers.check(ADDR_TILE_BASE, 1);
     registers.check_counters();
     run_short_tile(200, "bist: after the session");
+    registers.check_counters();
+
+    // a session with stuck bits in every bank and staging FIFO macro, then a clean one
+    registers.wait_idle();
+    bwe_fault_pkg::bank_fault = '{enable: 1'b1, address: 45, bit_index: 200, value: 1'b1};
+    bwe_fault_pkg::fifo_fault = '{enable: 1'b1, address: 106, bit_index: 37, value: 1'b0};
+    run_bist_session("bist: session with stuck bits", clean_cycles);
+    registers.wait_idle();
+    run_bist_session("bist: clean session after the faults", clean_cycles);
+    registers.wait_idle();
     registers.check_counters();
 
     // TAP reset with TCK stopped from Shift-DR
@@ -854,6 +917,73 @@ module bwe_tb;
     end
   endfunction
 
+  // Put two cases side by side in a beat, lanes 0-3 and lanes 4-7
+  function automatic logic [159:0] case_beat(int base, int vertex, int step, logic [15:0] low [$], logic [15:0] high [$]);
+    logic [127:0] lanes;
+    logic [7:0] mask;
+    lanes = 128'd0;
+    mask = 8'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (step < low.size()) begin
+        lanes[16 * lane +: 16] = low[step];
+        mask[lane] = 1'b1;
+      end
+      if (step < high.size()) begin
+        lanes[16 * (lane + 4) +: 16] = high[step];
+        mask[lane + 4] = 1'b1;
+      end
+    end
+    return edge_beat(base, vertex, lanes, mask, 8'd0);
+  endfunction
+
+  function automatic int longer(int first, int second);
+    return first > second ? first : second;
+  endfunction
+
+  // Queue one tile of the dense sums, two cases a word
+  // Input 1 gives every case to all tail banks and adders of slice 0. Input 0 gives every
+  // case to a hub, in rounds of four edges in a row: the hub's own step, then three edges
+  // that add -0 to the same hub. The hub banks take input 0's edges in rotation from
+  // slice 0 after the clear, so each hub's steps meet in slice 0's replica. The rest of
+  // the check does not rely on that, only the coverage of slice 0's hub bank does.
+  function automatic void queue_dense_tile(bwe_number_cases numbers, int first, int base, int hubs[$]);
+    logic [15:0] low [64][$];
+    logic [15:0] high [64][$];
+    logic [159:0] beats [2][$];
+    int most;
+    int length;
+
+    // lane values of every case
+    most = 0;
+    for (int word = 0; word < 64; word++) begin
+      numbers.steps(first + 2 * word, low[word]);
+      numbers.steps(first + 2 * word + 1, high[word]);
+      most = longer(most, longer(low[word].size(), high[word].size()));
+    end
+
+    // step by step across all words, banks and hubs
+    for (int step = 0; step < most; step++) begin
+      for (int word = 0; word < 64; word++) begin
+        length = longer(low[word].size(), high[word].size());
+        if (step >= length) begin
+          continue;
+        end
+        for (int bank = 0; bank < TAIL_BANKS; bank++) begin
+          beats[1].push_back(case_beat(base, bwe_stimulus::vertex_at(0, bank, word), step, low[word], high[word]));
+        end
+        beats[0].push_back(case_beat(base, hubs[word], step, low[word], high[word]));
+        for (int filler = 0; filler < 3; filler++) begin
+          beats[0].push_back(edge_beat(base, hubs[word], 128'h8000, 8'h01, 8'd0));
+        end
+      end
+    end
+    for (int input_index = 0; input_index < 2; input_index++) begin
+      foreach (beats[input_index][i]) begin
+        send(input_index, beats[input_index][i], i == beats[input_index].size() - 1);
+      end
+    end
+  endfunction
+
   // Rounding, carries, cancellation, infinities, NaN and subnormals on one input
   task automatic run_numbers();
     logic [15:0] values [8][$];
@@ -861,15 +991,33 @@ module bwe_tb;
     int base;
     int hub;
     logic [127:0] lanes;
-    watchdog_limit = 40000;
+    bwe_number_cases numbers;
+    watchdog_limit = 80000;
     check_reference_adder();
     note("numbers: reference adder checked on hand-worked sums");
     bring_up();
     base = 9;
-    hub = 700;
-    hubs.push_back(hub);
-    registers.load_hubs(hubs);
     registers.write(ADDR_TILE_BASE, base, 1);
+
+    // dense sums in every adder of slice 0, from the clear after reset
+    numbers = new(seed + 7);
+    numbers.build(DENSE_CASES);
+    for (int h = 0; h < 64; h++) begin
+      hubs.push_back(bwe_stimulus::vertex_at(1, h % TAIL_BANKS, h / TAIL_BANKS));
+    end
+    registers.load_hubs(hubs);
+    note($sformatf("numbers: %0d dense sums built, %0d unsplittable ones left out", numbers.cases.size(), numbers.skipped));
+    for (int first = 0; first < numbers.cases.size(); first += DENSE_CASES) begin
+      queue_dense_tile(numbers, first, base, hubs);
+      start_tile();
+      wait_tiles(tiles_seen + 1, TILE_TIMEOUT);
+      registers.wait_idle();
+      note($sformatf("numbers: dense sums %0d to %0d checked", first, first + DENSE_CASES - 1));
+    end
+    registers.check_counters();
+
+    // directed sequences, keeping the dense hubs mapped
+    hub = hubs[63];
     start_tile();
 
     // rounding and carries
@@ -881,7 +1029,7 @@ module bwe_tb;
     values[5] = '{16'h4040, 16'hC040, 16'h8000};
     values[6] = '{16'h3F80, 16'h33C0};
     values[7] = '{16'h3F80, 16'h3300, 16'hB280};
-    send_lane_sequences(base, 100, values);
+    send_lane_sequences(base, 300, values);
 
     // infinities, NaN and overflow
     values[0] = '{16'h7F80, 16'h40A0};
@@ -892,7 +1040,7 @@ module bwe_tb;
     values[5] = '{16'hFF7F, 16'hFF7F, 16'h7F7F};
     values[6] = '{16'hFF80, 16'h7F7F};
     values[7] = '{16'h7F7F, 16'h3F80};
-    send_lane_sequences(base, 101, values);
+    send_lane_sequences(base, 301, values);
 
     // subnormal inputs and results
     values[0] = '{16'h0001};
@@ -903,12 +1051,12 @@ module bwe_tb;
     values[5] = '{16'h0100, 16'h8080};
     values[6] = '{16'h0080, 16'h0080};
     values[7] = '{16'h0080, 16'h80C0, 16'h0001};
-    send_lane_sequences(base, 102, values);
+    send_lane_sequences(base, 302, values);
 
     // long sequences across binades
-    for (int vertex = 103; vertex < 111; vertex++) begin
+    for (int vertex = 303; vertex < 311; vertex++) begin
       for (int i = 0; i < 40; i++) begin
-        send(0, edge_beat(base, vertex, stimulus.arbitrary_lanes(100 + vertex - 103, 150 - 2 * (vertex - 103)), stimulus.random_mask(), 8'd0), 0);
+        send(0, edge_beat(base, vertex, stimulus.arbitrary_lanes(100 + vertex - 303, 150 - 2 * (vertex - 303)), stimulus.random_mask(), 8'd0), 0);
       end
     end
 
@@ -928,6 +1076,7 @@ module bwe_tb;
     wait_tiles(1, TILE_TIMEOUT);
     registers.wait_idle();
     registers.check_counters();
+    note("numbers: directed sequences checked");
   endtask
 
   // Every register, map access rules and counters
@@ -1499,6 +1648,7 @@ module bwe_tb;
     end
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    bwe_fault_pkg::clear_faults();
     stimulus = new(seed);
     ready_random = new(seed + 1000);
     u_source0.set_seed(seed * 3 + 1);

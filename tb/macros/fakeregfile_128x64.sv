@@ -21,9 +21,10 @@ module fakeregfile_128x64 (
   end
 
   // Read in one cycle, old data on a write to the same word
+  // A read passes through the bench's stuck bit, which is off unless a test sets it.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= memory[raddr_in];
+      rdata_out <= 64'(bwe_fault_pkg::read_word(bwe_fault_pkg::fifo_fault, int'(raddr_in), 256'(memory[raddr_in])));
     end
   end
 
