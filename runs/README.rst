@@ -1,0 +1,65 @@
+====
+Runs
+====
+
+Each row is one run that decided something. Timing is at SS with the func
+constraints, before the clock tree, so hold is read with ideal clocks. A dash
+marks a stage that the run did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first placement, four tail banks
+     - ``bwe_slice``
+     - timing repair, stopped
+     - -380
+     - -226,371
+     - \-
+     - \-
+     - \-
+     - 15,551 (synthesis, macros included)
+     - place.rst
+   * - Han-Carlson carries, three tail banks
+     - ``bwe_slice``
+     - detailed placement
+     - -13.5
+     - -16.8
+     - 9.8
+     - \-
+     - \-
+     - 7,570
+     - place.rst
+   * - first top placement
+     - ``indigirka_bwe``
+     - detailed placement
+     - -257.6
+     - -502.9
+     - 10.0
+     - \-
+     - \-
+     - 6,562
+     - place.rst
+   * - scan inputs excepted
+     - ``indigirka_bwe``
+     - detailed placement
+     - 0.0
+     - 0.0
+     - 10.1
+     - \-
+     - \-
+     - 6,557
+     - place.rst
+
+The first synthesis and the choice of TAIL_BANKS are in sizing.rst. The
+pictures ``bwe_slice_place.png`` and ``indigirka_bwe_place.png`` show both
+levels after detailed placement.
