@@ -567,8 +567,7 @@ Capture-DR loads ``done`` and the results only if a BIST request has been
 sent since ``trst_n`` was last asserted and the synchronised ``done`` is 1.
 Otherwise it loads 0 into every bit. The start of a session clears ``done``
 and the results, and its end sets ``done``. A core reset does not clear them,
-so you can read a session's result after a core reset. While the slices are
-held in a core reset, however, the fields of macros 0 to 15 read 0.
+so you can read a session's result during and after a core reset.
 
 ``done`` and the results have no reset, so they are undefined from power-up
 until the first session starts. Only ``trst_n`` clears the record of a
@@ -760,8 +759,7 @@ behind it is in reset.
      - TAP
      - The TAP is not affected. A BIST session in progress is abandoned, and
        BIST_STATUS reads 0 until a new session ends. The result of a
-       finished session is kept, but the fields of the slice macros read 0
-       while the slices are in reset.
+       finished session is kept through the reset.
    * - ``reg_rst_n``
      - register port
      - ``csr_ack`` is 0 while the front end is in reset, and an access in

@@ -649,6 +649,29 @@ module bwe_tb;
     note($sformatf("%s: done after about %0d core cycles, %0d of %0d macros fail", what, cycles, fails, MACRO_COUNT));
   endtask
 
+  // Check the stuck-bit session's results, every bank macro failing at 45 and every FIFO macro at 106
+  task automatic check_held_bist_results(string what);
+    logic [511:0] data_out;
+    logic [8:0] expected;
+    tap.shift_dr(512'd0, BIST_STATUS_BITS, data_out);
+    if (data_out[0] !== 1'b1) begin
+      fail($sformatf("%s: BIST_STATUS done is 0", what));
+    end
+    for (int m = 0; m < MACRO_COUNT; m++) begin
+      if (m < 4 * SLICE_MACROS) begin
+        expected = {8'd45, 1'b1};
+      end else if (m < 4 * SLICE_MACROS + 2) begin
+        expected = 9'd0;
+      end else begin
+        expected = {8'd106, 1'b1};
+      end
+      if (data_out[1 + 9 * m +: 9] !== expected) begin
+        fail($sformatf("%s: macro %0d field reads %03h, expected %03h", what, m, data_out[1 + 9 * m +: 9], expected));
+      end
+    end
+    note($sformatf("%s: held BIST results checked", what));
+  endtask
+
   // Run a session from idle and compare its length with the first session's
   task automatic run_bist_session(string what, longint clean_cycles);
     realtime request_time;
@@ -736,6 +759,13 @@ module bwe_tb;
     bwe_fault_pkg::fifo_fault = '{enable: 1'b1, address: 106, bit_index: 37, value: 1'b0};
     run_bist_session("bist: session with stuck bits", clean_cycles);
     registers.wait_idle();
+
+    // results kept through a core reset
+    core_reset_pulse(core_reset_length());
+    registers.wait_idle();
+    check_held_bist_results("bist: after a core reset");
+
+    // clean session after the faults
     run_bist_session("bist: clean session after the faults", clean_cycles);
     registers.wait_idle();
     registers.check_counters();
@@ -941,7 +971,8 @@ module bwe_tb;
   endfunction
 
   // Queue one tile of the dense sums, two cases a word
-  // Input 1 gives every case to all tail banks and adders of slice 0. Input 0 gives every
+  // Input 1 gives every case to all tail banks of slice 0, 2 or 3, rotating from word to
+  // word and from tile to tile, so every tail adder meets rounding ties. Input 0 gives every
   // case to a hub, in rounds of four edges in a row: the hub's own step, then three edges
   // that add -0 to the same hub. The hub banks take input 0's edges in rotation from
   // slice 0 after the clear, so each hub's steps meet in slice 0's replica. The rest of
@@ -952,6 +983,10 @@ module bwe_tb;
     logic [159:0] beats [2][$];
     int most;
     int length;
+    int tail_slices[3];
+
+    // Rotate the tail cases over the slices that hold no hub
+    tail_slices = '{0, 2, 3};
 
     // lane values of every case
     most = 0;
@@ -969,7 +1004,7 @@ module bwe_tb;
           continue;
         end
         for (int bank = 0; bank < TAIL_BANKS; bank++) begin
-          beats[1].push_back(case_beat(base, bwe_stimulus::vertex_at(0, bank, word), step, low[word], high[word]));
+          beats[1].push_back(case_beat(base, bwe_stimulus::vertex_at(tail_slices[(word + first / DENSE_CASES) % 3], bank, word), step, low[word], high[word]));
         end
         beats[0].push_back(case_beat(base, hubs[word], step, low[word], high[word]));
         for (int filler = 0; filler < 3; filler++) begin
@@ -1072,7 +1107,10 @@ module bwe_tb;
       send(1, edge_beat(base, hub, lanes, 8'hFF, 8'd0), 0);
     end
     send(0, edge_beat(base, 0, 128'd0, 8'h00, 8'd0), 1);
-    send(1, edge_beat(base, 0, 128'd0, 8'h00, 8'd0), 1);
+    wait_sent(TILE_TIMEOUT);
+
+    // end input 1 last, on a mask-0 token addressed to a hub
+    send(1, edge_beat(base, hub, stimulus.integer_lanes(40), 8'h00, 8'd0), 1);
     wait_tiles(1, TILE_TIMEOUT);
     registers.wait_idle();
     registers.check_counters();
@@ -1167,6 +1205,23 @@ module bwe_tb;
     end
     registers.check(ADDR_ERROR, 1);
     note("registers: duplicate and move rules checked");
+
+    // map write refused by the macros under SCAN_MODE
+    // The read returns the macro's held output, the word read just before.
+    registers.write_map(40, 32'h1234_5678, 1, MAP_WRITTEN);
+    registers.check(40, 1);
+    tap.to_idle();
+    load_instruction(IR_SCAN_MODE, "SCAN_MODE");
+    registers.write_raw(40, 32'h4321_7654);
+    registers.read(40, value);
+    if (value !== 32'h1234_5678) begin
+      fail($sformatf("registers: map word 40 reads %08h under SCAN_MODE, expected the held %08h", value, 32'h1234_5678));
+    end
+    load_instruction(IR_IDCODE, "IDCODE");
+    registers.check(40, 1);
+    registers.write_map(40, 32'h4321_7654, 1, MAP_WRITTEN);
+    registers.check(40, 1);
+    note("registers: SCAN_MODE keeps the map unchanged");
 
     // a tile with map accesses refused during it
     base = 13;
