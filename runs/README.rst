@@ -60,6 +60,17 @@ marks a stage that the run did not reach.
      - 6,557
      - place.rst
 
+   * - clock tree and routing trial
+     - ``bwe_slice``
+     - global route, detailed route stopped
+     - -15.3
+     - -295.5
+     - 0.0
+     - 0
+     - not reached
+     - 8,443
+     - route_trial.rst
+
 The first synthesis and the choice of TAIL_BANKS are in sizing.rst. The
 pictures ``bwe_slice_place.png`` and ``indigirka_bwe_place.png`` show both
 levels after detailed placement.

@@ -11,8 +11,10 @@ the top level `indigirka_bwe`, with 24 SRAM macros.
 ![Top level after placement](runs/indigirka_bwe_place.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at
-850 MHz. Clock tree, routing, GDS and the complete `signoff` run are open, and
-every open item stands in `signoff/pending`.
+850 MHz. A trial of the clock tree and global routing on the slice closed to
+-15.3 ps with no overflow (`runs/route_trial.rst`), but detailed routing, GDS
+and the complete `signoff` run are open, and every open item stands in
+`signoff/pending`. The RTL is not frozen yet.
 
 ## Targets and results
 
