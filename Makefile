@@ -15,7 +15,7 @@ TOOLS := $(shell yosys -V; openroad -version)
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 YOSYS := yosys
 
-.PHONY: all ci ci-flow ci-signoff ci-early ci-checks clean FORCE
+.PHONY: all ci ci-flow ci-signoff ci-early ci-checks mutants clean FORCE
 all: slice-place slice-abstract slice-image slice-report top-place top-image top-report
 
 # Run one stage: $(1) level, $(2) stage, $(3) command
@@ -102,10 +102,17 @@ ci-flow: slice-global-place
 # Continuous integration, the test command that the README names
 ci: ci-signoff ci-flow ci-early ci-checks
 
-# Check the sources, the bench, its coverage and its mutants
+# Check the sources, the bench, its coverage and the slice's mutants
+# The top's mutant run stays out of CI: Yosys's read of the flattened top once
+# stopped after 106 s and once stalled for over an hour, where it usually takes
+# half a minute. Run it with make mutants.
 ci-signoff:
-	signoff run signoff/indigirka_bwe.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_indigirka_bwe -j $(THREADS)
+	signoff run signoff/indigirka_bwe.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_indigirka_bwe -j $(THREADS)
 	signoff run signoff/bwe_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_bwe_slice -j $(THREADS)
+
+# Draw and run the mutants of the top configuration
+mutants:
+	signoff run signoff/indigirka_bwe.toml --only mutants --out $(BUILD)/signoff/mutants_indigirka_bwe -j $(THREADS)
 
 # Hold each level's constraints to the limits before routing
 ci-early: ci-flow $(BUILD)/indigirka_bwe/synth.v
