@@ -9,28 +9,51 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # Estimate the tree's wires on M5, where it is routed, rather than at the kit's mean
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the tree builder's macro tree. It would clock the
-# macros well before the flops around them, so they join the register tree after.
-# A pin that a clock port drives directly remembers that port.
+# Return a hardened block's clock insertion at SS, midway between the earliest
+# and latest register, as its Liberty states it for one clock pin
+proc block_insertion {master pin} {
+  foreach lib [block_libs SS] {
+    if {![string match *$master* $lib]} {
+      continue
+    }
+    set handle [open $lib r]
+    set text [read $handle]
+    close $handle
+    set pattern {clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}
+    if {[regexp [format {pin\("%s"\).*?%s.*?%s} $pin $pattern $pattern] $text -> early late]} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  return 0.0
+}
+
+# Take the macros' clock pins off the tree builder's macro tree. It clocked the
+# SRAMs well before the flops around them and gave the hardened blocks long
+# delay chains, so each pin joins its clock's register tree after the build.
 set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] in $blackbox_modules} {
+  if {![$master isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
       continue
     }
-    set net [$iterm getNet]
-    set port ""
     foreach bterm [$net getBTerms] {
-      set port [$bterm getName]
-    }
-    if {$port ne ""} {
-      lappend macro_clock_pins [list $iterm $port]
-      $iterm disconnect
+      if {[$bterm getName] in $clock_ports} {
+        set insertion [block_insertion [$master getName] [[$iterm getMTerm] getName]]
+        lappend macro_clock_pins [list $iterm [$bterm getName] $insertion]
+        $iterm disconnect
+      }
     }
   }
 }
@@ -55,108 +78,208 @@ proc net_driver {net} {
   return ""
 }
 
-# Return 1 if a clock gate lies between a clock pin and its port
-proc behind_gate {iterm} {
-  set net [$iterm getNet]
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 1
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
-# Return the mean late clock arrival of the ungated registers and of the gated ones
-proc register_arrivals {} {
-  set sums {0.0 0.0}
-  set counts {0 0}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set gated [behind_gate [sta::sta_to_db_pin $pin]]
-    lset sums $gated [expr {[lindex $sums $gated] + [get_property $pin arrival_max_rise]}]
-    lset counts $gated [expr {[lindex $counts $gated] + 1}]
-  }
-  return [list [expr {[lindex $sums 0] / max(1, [lindex $counts 0])}] [expr {[lindex $sums 1] / max(1, [lindex $counts 1])}]]
-}
-
-# Shorten the delay chain ahead of the register tree until the ungated registers
-# are no later than the gated ones. The tree builder sizes the chain from its
-# own estimate of the clock-gate branches, which runs long, and the ungated
-# registers then come late. A level with hardened blocks keeps its chain, which
-# matches their insertion.
-if {[llength $block_lefs] == 0} {
-  set root [$block findInst clkbuf_regs_0_[[[$block findBTerm $clock_port] getNet] getName]]
-  set root_input [$root findITerm A]
-  while {1} {
-    estimate_parasitics -placement
-    lassign [register_arrivals] ungated gated
-    puts [format "Mean clock arrival at SS: %.1f ps ungated, %.1f ps behind clock gates" $ungated $gated]
-    set net [$root_input getNet]
-    set driver [net_driver $net]
-    if {$ungated < $gated || $driver eq "" || ![string match delaybuf_* [$driver getName]]} {
-      break
-    }
-    set source [[$driver findITerm A] getNet]
-    puts "Removing [$driver getName] ahead of [$root getName]"
-    $root_input disconnect
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    $root_input connect $source
-  }
-}
-
-# Return the clock port that reaches a cell's input through buffers alone, or an empty string
-proc clock_source {inst} {
+# Return the delay buffers that feed a tree's root one after another, nearest first
+proc root_chain {root} {
+  set chain {}
+  set inst $root
   while {1} {
     set net [[$inst findITerm A] getNet]
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
     set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return ""
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      return $chain
+    }
+    if {[string match delaybuf_* [$driver getName]]} {
+      lappend chain $driver
     }
     set inst $driver
   }
 }
 
-# Collect the leaf buffers of the ungated register trees with their ports and positions
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} {
-    continue
+# Take a buffer out of a chain, joining its load to its input net
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      set load $iterm
+    }
   }
-  set port [clock_source $inst]
-  if {$port eq ""} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lappend leaves [list [[$inst findITerm Y] getNet] $port $x $y]
+  puts "Removing [$inst getName]"
+  $load disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  $load connect $input
 }
 
-# Hang each macro clock pin on the nearest leaf net of its own clock's register tree
+# Return the clock port that reaches a pin through buffers and clock gates,
+# and whether a clock gate lies on the way
+proc clock_root {iterm} {
+  set gated 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $gated]
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set gated 1
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+# Return the mean late arrival at SS of each clock port's ungated and gated flops
+proc flop_arrivals {} {
+  estimate_parasitics -placement
+  set values {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set root [clock_root $iterm]
+    if {[llength $root] == 2} {
+      dict lappend values $root [get_property $pin arrival_max_rise]
+    }
+  }
+  set means {}
+  dict for {key list} $values {
+    dict set means {*}$key [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+  }
+  return $means
+}
+
+# Take out the delay chain that the tree builder puts ahead of each register
+# tree. It sizes the chain from its estimate of the clock-gate branches, which
+# runs long. Without it the slice's ungated flops are clocked about 50 ps before
+# the gated ones at SS, which suits the paths from the control registers into
+# the gated adder stages and needed fewer hold repairs than a balanced tree.
+foreach root [$block getInsts] {
+  if {[string match clkbuf_regs_* [$root getName]]} {
+    foreach inst [root_chain $root] {
+      remove_buffer $inst
+    }
+  }
+}
+
+# Shorten the chain ahead of each clock-gate tree until its flops are no later
+# than the ungated ones, since the tree builder sizes it from the same estimate
+foreach port $clock_ports {
+  set root [$block findInst clkbuf_0_[[[$block findBTerm $port] getNet] getName]]
+  if {$root eq "NULL"} {
+    continue
+  }
+  set chain [root_chain $root]
+  while {[llength $chain] > 0} {
+    set means [flop_arrivals]
+    if {![dict exists $means $port 1] || [dict get $means $port 1] <= [dict get $means $port 0]} {
+      break
+    }
+    puts [format "Flops of %s behind clock gates at %.1f ps, ungated at %.1f ps" $port \
+      [dict get $means $port 1] [dict get $means $port 0]]
+    remove_buffer [lindex $chain 0]
+    set chain [lrange $chain 1 end]
+  }
+}
+set flop_arrival {}
+dict for {port means} [flop_arrivals] {
+  dict set flop_arrival $port [dict get $means 0]
+  puts [format "Mean clock arrival at SS of the %s flops: %.1f ps ungated, %s gated" $port [dict get $means 0] \
+    [expr {[dict exists $means 1] ? [format "%.1f ps" [dict get $means 1]] : "none"}]]
+}
+
+# Collect the buffers of the ungated register trees with their ports, positions and arrivals
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [$inst findITerm A]]
+  if {[llength $root] != 2 || [lindex $root 1]} {
+    continue
+  }
+  set port [lindex $root 0]
+  set output [$inst findITerm Y]
+  if {[$output getNet] eq "NULL"} {
+    continue
+  }
+  lassign [$output getAvgXY] found x y
+  set arrival [get_property [sta::find_pin [$inst getName]/Y] arrival_max_rise]
+  lappend taps [list [$output getNet] $port $x $y $arrival]
+}
+
+# Hang each macro clock pin on the tree of its own clock. An SRAM takes the
+# nearest leaf, so it is clocked with the flops around it. A hardened block
+# takes the tap whose arrival, plus its new branch and its own insertion, best
+# matches the flops. Each branch starts with a buffer beside its tap, so the
+# tree keeps its load and an SRAM's pin its slew, and is buffered along its
+# length afterwards. A block's branch counts as 25 ps for that buffer and
+# 0.55 ps a micron, as the top's first branches measured at SS.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set branches {}
 foreach entry $macro_clock_pins {
-  lassign $entry iterm port
+  lassign $entry iterm port insertion
   lassign [$iterm getAvgXY] found x y
+  set target [expr {[dict get $flop_arrival $port] - $insertion}]
   set best ""
-  set best_distance 1e12
-  foreach leaf $leaves {
-    lassign $leaf net leaf_port leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$leaf_port eq $port && $distance < $best_distance} {
+  set best_cost 1e12
+  foreach tap $taps {
+    lassign $tap net tap_port tap_x tap_y arrival
+    set leaf [string match clknet_leaf_* [$net getName]]
+    if {$tap_port ne $port || ($insertion == 0 && !$leaf)} {
+      continue
+    }
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    if {$insertion == 0} {
+      set cost $distance
+    } else {
+      set cost [expr {abs($arrival + 25 + 0.55 * $distance - $target)}]
+    }
+    if {$cost < $best_cost} {
       set best $net
+      set best_cost $cost
       set best_distance $distance
+      set best_arrival $arrival
+      set best_x $tap_x
+      set best_y $tap_y
     }
   }
   if {$best eq ""} {
-    error "no leaf of the $port tree for [[$iterm getInst] getName]"
+    error "no tap of the $port tree for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "Clocked %s from %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
-    [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_branch_[llength $branches]]
+  $buffer setLocation $best_x $best_y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block clknet_branch_[llength $branches]]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $branch
+  $iterm connect $branch
+  lappend branches $branch
+  puts [format "Clocked %s/%s from %s at %.1f ps, %.1f um away, for %.1f ps" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_arrival $best_distance $target]
+}
+
+# Buffer the new clock wires
+estimate_parasitics -placement
+repair_clock_nets
+
+# Report where the macros' clocks arrive
+estimate_parasitics -placement
+foreach entry $macro_clock_pins {
+  lassign $entry iterm port insertion
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts [format "Clock of %s arrives at %.1f ps, %.1f ps with the insertion" [get_full_name $pin] \
+    [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] + $insertion}]]
 }
 
 # Read the constraints again, now that the port budgets follow the built tree

@@ -4,6 +4,7 @@ read_db $results/cts.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
 set_wire_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
@@ -18,13 +19,16 @@ global_route \
 estimate_parasitics -global_routing
 report_stage_timing global_route
 
-# Repair what the routed wires changed, then route the moved cells again
+# Repair what the routed wires changed, then route again. A full route of the
+# level takes well under a minute, where an incremental one took ten.
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $results/congestion_repair.rpt
+global_route \
+  -congestion_iterations 50 \
+  -congestion_report_file $results/congestion_repair.rpt \
+  -allow_congestion
 
 # Repair antenna violations, which the kit's rules leave at none
 repair_antennas -iterations 3
@@ -45,10 +49,8 @@ if {[sta::worst_slack_cmd max] * 1e12 < $setup_limit_ps} {
   error "setup misses by more than [expr {-$setup_limit_ps}] ps after global routing"
 }
 
-# Route in detail within the level's layers
+# Route in detail within the layers set above
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -output_drc $results/route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
