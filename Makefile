@@ -5,6 +5,8 @@ LEVELS := bwe_slice indigirka_bwe
 LEVEL ?= bwe_slice
 BUILD := build
 THREADS := 4
+# Detailed routing runs on more threads; its result does not depend on the count
+ROUTE_THREADS := 8
 
 include $(foreach level,$(LEVELS),flow/config/$(level).mk)
 
@@ -16,7 +18,7 @@ OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 YOSYS := yosys
 
 .PHONY: all ci ci-flow ci-signoff ci-early ci-checks mutants clean FORCE
-all: slice-place slice-abstract slice-image slice-report top-place top-image top-report
+all: slice-place slice-cts slice-abstract slice-image slice-report top-place top-image top-report
 
 # Run one stage: $(1) level, $(2) stage, $(3) command
 run_stage = @LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) SDC_FILES="$($(1)_SDC_FILES)" RTL_FILES="$(RTL_FILES)" \
@@ -57,9 +59,13 @@ $(call stamp_rule,$(1),cts,flow/cts.tcl $(SESSION_FILES) flow/config/$(1).tcl $(
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs
 	$(call run_stage,$(1),cts,$(OPENROAD) flow/cts.tcl)
 
-$(call stamp_rule,$(1),route,flow/route.tcl $(SESSION_FILES) flow/config/$(1).tcl $(wildcard constraints/$(1)/*.sdc) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/cts.odb)
+$(call stamp_rule,$(1),global_route,flow/global_route.tcl $(SESSION_FILES) flow/config/$(1).tcl $(wildcard constraints/$(1)/*.sdc) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/cts.odb)
+$(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.inputs
+	$(call run_stage,$(1),global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(call stamp_rule,$(1),route,flow/route.tcl $(SESSION_FILES) flow/config/$(1).tcl $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/global_route.odb)
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
-	$(call run_stage,$(1),route,$(OPENROAD) flow/route.tcl)
+	$(call run_stage,$(1),route,env THREADS=$(ROUTE_THREADS) openroad -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl)
 
 $(call stamp_rule,$(1),image,flow/image.tcl $(SESSION_FILES) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/place.odb)
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/image.inputs
@@ -69,13 +75,14 @@ $(call stamp_rule,$(1),report,flow/report_timing.tcl $(SESSION_FILES) $(wildcard
 $(BUILD)/$(1)/place_func.timing.rpt: $(BUILD)/$(1)/report.inputs
 	$(call run_stage,$(1),report,env STAGE=place MODE=func CORNERS=SS SDC_FILES="$($(1)_FUNC_SDC_FILES)" $(OPENROAD) flow/report_timing.tcl)
 
-.PHONY: $($(1)_NAME)-synth $($(1)_NAME)-floorplan $($(1)_NAME)-pdn $($(1)_NAME)-global-place $($(1)_NAME)-place $($(1)_NAME)-cts $($(1)_NAME)-route $($(1)_NAME)-image $($(1)_NAME)-report
+.PHONY: $($(1)_NAME)-synth $($(1)_NAME)-floorplan $($(1)_NAME)-pdn $($(1)_NAME)-global-place $($(1)_NAME)-place $($(1)_NAME)-cts $($(1)_NAME)-global-route $($(1)_NAME)-route $($(1)_NAME)-image $($(1)_NAME)-report
 $($(1)_NAME)-synth: $(BUILD)/$(1)/synth.v
 $($(1)_NAME)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $($(1)_NAME)-pdn: $(BUILD)/$(1)/pdn.odb
 $($(1)_NAME)-global-place: $(BUILD)/$(1)/global_place.odb
 $($(1)_NAME)-place: $(BUILD)/$(1)/place.odb
 $($(1)_NAME)-cts: $(BUILD)/$(1)/cts.odb
+$($(1)_NAME)-global-route: $(BUILD)/$(1)/global_route.odb
 $($(1)_NAME)-route: $(BUILD)/$(1)/route.odb
 $($(1)_NAME)-image: $(BUILD)/$(1)/place.png
 $($(1)_NAME)-report: $(BUILD)/$(1)/place_func.timing.rpt
@@ -83,8 +90,10 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+include flow/backend.mk
+
 # Slice abstract for the top, one session per corner
-$(eval $(call stamp_rule,bwe_slice,abstract,flow/abstract.tcl $(SESSION_FILES) flow/config/bwe_slice.tcl $(wildcard constraints/bwe_slice/*.sdc) $(BUILD)/bwe_slice/place.odb))
+$(eval $(call stamp_rule,bwe_slice,abstract,flow/abstract.tcl $(SESSION_FILES) flow/config/bwe_slice.tcl $(wildcard constraints/bwe_slice/*.sdc) $(BUILD)/bwe_slice/cts.odb))
 $(indigirka_bwe_BLOCK_VIEWS) &: $(BUILD)/bwe_slice/abstract.inputs
 	$(call run_stage,bwe_slice,abstract_SS,env CORNERS=SS SDC_FILES=$(bwe_slice_VIEW_SDC) $(OPENROAD) flow/abstract.tcl)
 	$(call run_stage,bwe_slice,abstract_FF,env CORNERS=FF SDC_FILES=$(bwe_slice_VIEW_SDC) $(OPENROAD) flow/abstract.tcl)
@@ -92,7 +101,7 @@ $(indigirka_bwe_BLOCK_VIEWS) &: $(BUILD)/bwe_slice/abstract.inputs
 slice-abstract: $(BUILD)/bwe_slice/bwe_slice.lef
 
 # Stages of the level named by LEVEL
-STAGES := synth floorplan pdn global-place place cts route image report
+STAGES := synth floorplan pdn global-place place cts global-route route image report
 .PHONY: $(STAGES)
 $(STAGES): %: $($(LEVEL)_NAME)-%
 
@@ -100,7 +109,7 @@ $(STAGES): %: $($(LEVEL)_NAME)-%
 ci-flow: slice-global-place
 
 # Continuous integration, the test command that the README names
-ci: ci-signoff ci-flow ci-early ci-checks
+ci: ci-signoff ci-flow ci-early ci-checks fourstate
 
 # Check the sources, the bench, its coverage and the slice's mutants
 # The top's mutant run stays out of CI: Yosys's read of the flattened top once
@@ -123,6 +132,16 @@ ci-early: ci-flow $(BUILD)/indigirka_bwe/synth.v
 ci-checks: ci-flow
 	LEVEL=bwe_slice PLACED_STAGE=global_place openroad -no_init -exit scripts/check_floorplan.tcl
 	PLACED_STAGE=global_place tclsh scripts/check_floorplan_case.tcl bwe_slice tests/cases/floorplan_bad_slice.tcl orientation keep-out "pin sides" "chain "
+
+# Four-state reset simulation of the RTL, and its damaged case, which must fail
+.PHONY: fourstate
+fourstate:
+	scripts/fourstate.sh
+	@if scripts/fourstate.sh --case tests/cases/fourstate_output_last_no_reset.sv; then \
+	  echo "FAIL: the four-state run passed a top level whose tlast register has no reset"; exit 1; \
+	else \
+	  echo "The four-state run failed its damaged case, as it must"; \
+	fi
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -1,10 +1,14 @@
-# Slice views for the top, one corner a session
+# Slice views for the top's floorplan, placement and clock tree, one corner a session
 source flow/open.tcl
 set corner [lindex $corners 0]
-read_db $results/place.odb
+read_db $results/cts.odb
 
-# Read the view constraints, which leave out the port drivers
+# Read the view constraints, which leave out the port drivers, against the
+# built tree. A view of the placed slice, whose clock port still drove every
+# flop, gave the port 1.6 ns of slew at the top.
+set ::clock_tree_built 1
 read_constraints
+set_propagated_clock [all_clocks]
 set_wire_parasitics
 estimate_parasitics -placement
 

@@ -217,13 +217,23 @@ foreach inst [$block getInsts] {
   lappend taps [list [$output getNet] $port $x $y $arrival]
 }
 
-# Hang each macro clock pin on the tree of its own clock. An SRAM takes the
-# nearest leaf, so it is clocked with the flops around it. A hardened block
-# takes the tap whose arrival, plus its new branch and its own insertion, best
-# matches the flops. Each branch starts with a buffer beside its tap, so the
-# tree keeps its load and an SRAM's pin its slew, and is buffered along its
-# length afterwards. A block's branch counts as 25 ps for that buffer and
-# 0.55 ps a micron, as the top's first branches measured at SS.
+# Return the delay at SS of a new clock branch of some length in microns. Its
+# buffer takes 37 ps. Up to 150 um, which repair_clock_nets leaves unbuffered,
+# the wire charges itself through 19 ohm/um of M5. Longer branches measured
+# 0.55 ps a micron at the top.
+proc branch_delay {distance} {
+  if {$distance <= 150} {
+    return [expr {37 + 0.0016 * $distance * $distance}]
+  }
+  return [expr {35 + 0.55 * $distance}]
+}
+
+# Hang each macro clock pin on the tree of its own clock, at the tap whose
+# arrival, plus the new branch and the macro's own insertion, best matches the
+# mean of the ungated flops. Each micron of branch also costs 0.05 ps, so that
+# near taps win a tie. The branch ends in a buffer beside the pin and is
+# buffered along its length afterwards. An SRAM pin driven straight over
+# 100 um of wire saw 200 ps of slew at TT.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set branches {}
 foreach entry $macro_clock_pins {
@@ -234,30 +244,23 @@ foreach entry $macro_clock_pins {
   set best_cost 1e12
   foreach tap $taps {
     lassign $tap net tap_port tap_x tap_y arrival
-    set leaf [string match clknet_leaf_* [$net getName]]
-    if {$tap_port ne $port || ($insertion == 0 && !$leaf)} {
+    if {$tap_port ne $port} {
       continue
     }
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    if {$insertion == 0} {
-      set cost $distance
-    } else {
-      set cost [expr {abs($arrival + 25 + 0.55 * $distance - $target)}]
-    }
+    set cost [expr {abs($arrival + [branch_delay $distance] - $target) + 0.05 * $distance}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
       set best_distance $distance
       set best_arrival $arrival
-      set best_x $tap_x
-      set best_y $tap_y
     }
   }
   if {$best eq ""} {
     error "no tap of the $port tree for [[$iterm getInst] getName]"
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_branch_[llength $branches]]
-  $buffer setLocation $best_x $best_y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set branch [odb::dbNet_create $block clknet_branch_[llength $branches]]
   $branch setSigType CLOCK
@@ -278,8 +281,9 @@ estimate_parasitics -placement
 foreach entry $macro_clock_pins {
   lassign $entry iterm port insertion
   set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  puts [format "Clock of %s arrives at %.1f ps, %.1f ps with the insertion" [get_full_name $pin] \
-    [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] + $insertion}]]
+  puts [format "Clock of %s arrives at %.1f ps, %.1f ps with the insertion, with %.1f ps of slew" \
+    [get_full_name $pin] [get_property $pin arrival_max_rise] \
+    [expr {[get_property $pin arrival_max_rise] + $insertion}] [get_property $pin slew_max_rise]]
 }
 
 # Read the constraints again, now that the port budgets follow the built tree
@@ -290,8 +294,13 @@ report_clock_skew > $results/cts.skew.rpt
 report_clock_latency >> $results/cts.skew.rpt
 report_stage_timing clock_tree
 
-# Repair setup, then hold with a margin for routing and for flat timing at the top
+# Repair setup, then hold with a margin for routing and for flat timing at the
+# top. Repair hold once more after legalising, which moved the top's hold
+# buffers far enough to lose 58 ps.
 repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+detailed_placement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring

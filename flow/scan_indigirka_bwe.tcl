@@ -40,3 +40,52 @@ foreach members [cut_chains $ordered $scan_chains] {
   puts "Scan chain $chain: [llength $members] top flops, [expr {$latches + 1}] lockup latches, then $slice"
   incr chain
 }
+
+# Split a net's loads into square bins and drive each bin from its own buffer
+# at the bin's centre. Return the new buffers.
+proc buffer_bins {net bin_um master_name prefix} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set bin [expr {int($bin_um * $dbu)}]
+  set master [[ord::get_db] findMaster $master_name]
+  set bins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $iterm $x $y]
+  }
+  set buffers {}
+  dict for {key loads} $bins {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load iterm x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set name ${prefix}_[llength $buffers]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_y]
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+  }
+  return $buffers
+}
+
+# Give scan_en a three-level tree. Left to repair_design, its 9,450 loads
+# over the L became one daisy chain of about a hundred buffers, 3.5 ns long,
+# which broke the flow's 4 ns bound on scan_en.
+set leaves [buffer_bins $scan_enable_net 8 BUFx4f_ASAP7_75t_L scan_en_leaf]
+set branches [buffer_bins $scan_enable_net 40 BUFx6f_ASAP7_75t_L scan_en_branch]
+set trunks [buffer_bins $scan_enable_net 200 BUFx12f_ASAP7_75t_L scan_en_trunk]
+puts "Scan enable: [llength $leaves] leaf buffers, [llength $branches] branch buffers, [llength $trunks] trunk buffers"

@@ -81,9 +81,9 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "bwe_slice"
-lef = "$slice_build/bwe_slice.lef"
+lef = "$slice_build/views/bwe_slice.lef"
 gds = "$slice_build/final.gds"
-lib = { slow = "$slice_build/bwe_slice_SS.lib", typical = "$slice_build/bwe_slice_TT.lib", fast = "$slice_build/bwe_slice_FF.lib" }
+lib = { slow = "$slice_build/views/bwe_slice_SS.lib", typical = "$slice_build/views/bwe_slice_TT.lib", fast = "$slice_build/views/bwe_slice_FF.lib" }
 
 # resets
 [[crossing]]

@@ -5,3 +5,4 @@ bwe_slice_SDC_FILES := constraints/bwe_slice/flow.sdc
 bwe_slice_VIEW_SDC := constraints/bwe_slice/views.sdc
 bwe_slice_BLOCK_VIEWS :=
 bwe_slice_FUNC_SDC_FILES := constraints/bwe_slice/func.sdc constraints/bwe_slice/drivers.sdc constraints/bwe_slice/interfaces.sdc
+bwe_slice_VIEW_CORNERS := SS TT FF

@@ -1,0 +1,60 @@
+# Global routing, repair on the routed wires and antenna repair
+source flow/open.tcl
+read_db $results/cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_wire_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Hold back part of each layer for the detailed router. The first slice trial
+# held back a quarter of every layer: global routing used 38% of M2 and 21% of
+# M5, and the detailed router's first pass left 26,461 violations, 16,000 of
+# them on M2 and 6,300 on M3, after 56 minutes on four threads. The lower
+# layers are therefore held back more, so that wires climb to M4 to M6.
+set layer_adjustments [dict get {
+  bwe_slice {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.2}
+  indigirka_bwe {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+} $level]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route \
+  -congestion_iterations 50 \
+  -congestion_report_file $results/congestion.rpt \
+  -allow_congestion \
+  -verbose
+estimate_parasitics -global_routing
+report_stage_timing global_route
+
+# Repair what the routed wires changed, then route again. A full route of the
+# level takes well under a minute, where an incremental one took ten.
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route \
+  -congestion_iterations 50 \
+  -congestion_report_file $results/congestion_repair.rpt \
+  -allow_congestion
+
+# Repair antenna violations
+repair_antennas -iterations 3
+check_antennas -report_file $results/antenna.rpt
+
+# Stop ahead of the detailed router on any overflow or a missed setup
+estimate_parasitics -global_routing
+report_stage_timing global_route_repair
+report_level_figures global_route
+foreach report [list $results/congestion.rpt $results/congestion_repair.rpt] {
+  if {[file exists $report] && [file size $report] > 0} {
+    error "global routing left overflow, see $report"
+  }
+}
+set setup_limit_ps -30
+if {[sta::worst_slack_cmd max] * 1e12 < $setup_limit_ps} {
+  error "setup misses by more than [expr {-$setup_limit_ps}] ps after global routing"
+}
+save_stage global_route
