@@ -1025,7 +1025,10 @@ every one passes. No run on a netlist is reported here.
        vertices, the highest vertex, and the merge and drain time
    * - bist
      - the TAP registers, a BIST session with a beat waiting and a START
-       ignored, the clear after it, and ``trst_n`` with ``tck`` stopped
+       ignored, the clear after it, pattern-sensitive faults for every data
+       background of every engine and stuck bits in the map copies, each
+       reported in exactly its macro, a session cut by a core reset, and
+       ``trst_n`` with ``tck`` stopped
    * - hazards
      - updates to one word at distances 1 to 7, hot hubs, and both inputs on
        one vertex

@@ -21,6 +21,8 @@ module bwe_tb;
   localparam int TILE_TIMEOUT = 400000;
   localparam longint BIST_CYCLE_SLACK = 250;
   localparam int DENSE_CASES = 128;
+  localparam int BANK_BITS = 256;
+  localparam int BANK_WORDS = 64;
 
   // run settings
   real core_period;
@@ -586,21 +588,65 @@ module bwe_tb;
     registers.check_counters();
   endtask
 
-  // Give the BIST_STATUS fields that the bench's stuck bits call for
+  // Give the BIST_STATUS fields that the injected faults call for
+  // Every fault injected here lies in one word, and March C- finds it there.
   function automatic logic [8:0] expected_bist_result(int macro);
-    bwe_fault_pkg::stuck_bit_t fault;
-    if (macro < 4 * SLICE_MACROS) begin
-      fault = bwe_fault_pkg::bank_fault;
-    end else if (macro < 4 * SLICE_MACROS + 2) begin
-      fault = bwe_fault_pkg::map_fault;
-    end else begin
-      fault = bwe_fault_pkg::fifo_fault;
-    end
-    if (!fault.enable) begin
+    if (bwe_fault_pkg::faults[macro].kind == bwe_fault_pkg::FAULT_NONE) begin
       return 9'd0;
     end
-    return {8'(fault.address), 1'b1};
+    return {8'(bwe_fault_pkg::faults[macro].address), 1'b1};
   endfunction
+
+  // Give the low width bits of data background k
+  // Background 0 is all zeros, and background k sets bit i to bit k-1 of i.
+  function automatic logic [255:0] background(int k, int width);
+    logic [255:0] pattern;
+    pattern = '0;
+    for (int i = 0; i < width; i++) begin
+      if (k > 0) begin
+        pattern[i] = ((i >> (k - 1)) & 1) == 1;
+      end
+    end
+    return pattern;
+  endfunction
+
+  // Make one bit of a word sensitive to data background k
+  // The bit reads inverted only while the word holds background k exactly.
+  // No other background or inverse equals it, so a session finds the fault
+  // only if its engine writes that background bit for bit.
+  function automatic bwe_fault_pkg::fault_t background_fault(int k, int width, int address, int victim);
+    bwe_fault_pkg::fault_t fault;
+    fault = bwe_fault_pkg::NO_FAULT;
+    fault.kind = bwe_fault_pkg::FAULT_PATTERN;
+    fault.address = address;
+    fault.bit_index = victim;
+    fault.pattern = background(k, width);
+    return fault;
+  endfunction
+
+  function automatic bwe_fault_pkg::fault_t stuck_bit(int address, int bit_index, bit value);
+    bwe_fault_pkg::fault_t fault;
+    fault = bwe_fault_pkg::NO_FAULT;
+    fault.kind = bwe_fault_pkg::FAULT_STUCK;
+    fault.address = address;
+    fault.bit_index = bit_index;
+    fault.value = value;
+    return fault;
+  endfunction
+
+  // Give each bank macro a fault that one background of its slice's engine finds
+  // Bank b takes background first + b, so two sessions cover the eight
+  // backgrounds beyond all zeros in every slice. Each macro fails at its own
+  // address.
+  task automatic inject_bank_faults(int first, int address_start, int address_step);
+    int k;
+    int address;
+    for (int m = 0; m < 4 * SLICE_MACROS; m++) begin
+      k = 1 + (first - 1 + m % SLICE_MACROS) % $clog2(BANK_BITS);
+      address = (address_start + address_step * m) % BANK_WORDS;
+      bwe_fault_pkg::faults[m] = background_fault(k, BANK_BITS, address, (97 * m + address) % BANK_BITS);
+    end
+  endtask
 
   // Wait for a requested session to end and check every macro's result
   task automatic finish_bist_session(string what, realtime request_time, output longint cycles);
@@ -645,11 +691,10 @@ module bwe_tb;
     if (data_out[0] !== 1'b1) begin
       fail($sformatf("%s: BIST_STATUS done fell", what));
     end
-    bwe_fault_pkg::clear_faults();
     note($sformatf("%s: done after about %0d core cycles, %0d of %0d macros fail", what, cycles, fails, MACRO_COUNT));
   endtask
 
-  // Check the stuck-bit session's results, every bank macro failing at 45 and every FIFO macro at 106
+  // Check that the last session's results are still held
   task automatic check_held_bist_results(string what);
     logic [511:0] data_out;
     logic [8:0] expected;
@@ -658,13 +703,7 @@ module bwe_tb;
       fail($sformatf("%s: BIST_STATUS done is 0", what));
     end
     for (int m = 0; m < MACRO_COUNT; m++) begin
-      if (m < 4 * SLICE_MACROS) begin
-        expected = {8'd45, 1'b1};
-      end else if (m < 4 * SLICE_MACROS + 2) begin
-        expected = 9'd0;
-      end else begin
-        expected = {8'd106, 1'b1};
-      end
+      expected = expected_bist_result(m);
       if (data_out[1 + 9 * m +: 9] !== expected) begin
         fail($sformatf("%s: macro %0d field reads %03h, expected %03h", what, m, data_out[1 + 9 * m +: 9], expected));
       end
@@ -753,11 +792,17 @@ module bwe_tb;
     run_short_tile(200, "bist: after the session");
     registers.check_counters();
 
-    // a session with stuck bits in every bank and staging FIFO macro, then a clean one
+    // pattern faults and stuck map bits
+    // The banks take backgrounds 1 to 4 of their slice's engine, and the six
+    // FIFO files the six backgrounds beyond all zeros of the top engine.
     registers.wait_idle();
-    bwe_fault_pkg::bank_fault = '{enable: 1'b1, address: 45, bit_index: 200, value: 1'b1};
-    bwe_fault_pkg::fifo_fault = '{enable: 1'b1, address: 106, bit_index: 37, value: 1'b0};
-    run_bist_session("bist: session with stuck bits", clean_cycles);
+    inject_bank_faults(1, 13, 23);
+    for (int f = 0; f < 6; f++) begin
+      bwe_fault_pkg::faults[bwe_fault_pkg::FIRST_FIFO + f] = background_fault(1 + f, 64, 7 + 21 * f, (41 * f + 9) % 64);
+    end
+    bwe_fault_pkg::faults[bwe_fault_pkg::FIRST_MAP] = stuck_bit(201, 30, 1'b1);
+    bwe_fault_pkg::faults[bwe_fault_pkg::FIRST_MAP + 1] = stuck_bit(150, 3, 1'b0);
+    run_bist_session("bist: session with pattern faults and stuck bits", clean_cycles);
     registers.wait_idle();
 
     // results kept through a core reset
@@ -765,10 +810,28 @@ module bwe_tb;
     registers.wait_idle();
     check_held_bist_results("bist: after a core reset");
 
-    // clean session after the faults
-    run_bist_session("bist: clean session after the faults", clean_cycles);
+    // bank pattern faults for backgrounds 5 to 8, the top's macros clean
+    bwe_fault_pkg::clear_faults();
+    inject_bank_faults(1 + SLICE_MACROS, 50, 37);
+    run_bist_session("bist: session with bank pattern faults", clean_cycles);
     registers.wait_idle();
     registers.check_counters();
+    bwe_fault_pkg::clear_faults();
+
+    // a session cut by a core reset, then a tile from cleared banks
+    load_instruction(IR_BIST_RUN, "BIST_RUN");
+    model.bist_session();
+    registers.check_status(STATE_BIST);
+    wait_cycles(20);
+    note("bist: core_rst_n in a session");
+    core_reset_pulse(core_reset_length());
+    load_instruction(IR_BIST_STATUS, "BIST_STATUS");
+    tap.shift_dr(512'd0, 1, data_out);
+    if (data_out[0] !== 1'b0) begin
+      fail("bist: BIST_STATUS done is 1 after a session cut by a core reset");
+    end
+    registers.wait_idle();
+    run_short_tile(100, "bist: after a session cut by a core reset");
 
     // TAP reset with TCK stopped from Shift-DR
     load_instruction(IR_BYPASS, "BYPASS");

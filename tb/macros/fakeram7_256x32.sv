@@ -9,15 +9,21 @@ module fakeram7_256x32 (
 );
 
   logic [31:0] memory [256];
+  int macro;
+
+  // Number the macro as BIST_STATUS does
+  initial begin
+    macro = bwe_fault_pkg::macro_number($sformatf("%m"));
+  end
 
   // Write the whole word or read it in one cycle
-  // A read passes through the bench's stuck bit, which is off unless a test sets it.
+  // A read passes through the bench's fault for this macro, which is off unless a test sets it.
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
     end
     if (ce_in && !we_in) begin
-      rd_out <= 32'(bwe_fault_pkg::read_word(bwe_fault_pkg::map_fault, int'(addr_in), 256'(memory[addr_in])));
+      rd_out <= 32'(bwe_fault_pkg::read_word(macro, int'(addr_in), 256'(memory[addr_in])));
     end
   end
 

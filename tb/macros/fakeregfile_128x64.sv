@@ -12,6 +12,12 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] memory [128];
+  int macro;
+
+  // Number the macro as BIST_STATUS does
+  initial begin
+    macro = bwe_fault_pkg::macro_number($sformatf("%m"));
+  end
 
   // Write the bits that the mask enables
   always_ff @(posedge wclk) begin
@@ -21,10 +27,10 @@ module fakeregfile_128x64 (
   end
 
   // Read in one cycle, old data on a write to the same word
-  // A read passes through the bench's stuck bit, which is off unless a test sets it.
+  // A read passes through the bench's fault for this macro, which is off unless a test sets it.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= 64'(bwe_fault_pkg::read_word(bwe_fault_pkg::fifo_fault, int'(raddr_in), 256'(memory[raddr_in])));
+      rdata_out <= 64'(bwe_fault_pkg::read_word(macro, int'(raddr_in), 256'(memory[raddr_in])));
     end
   end
 
