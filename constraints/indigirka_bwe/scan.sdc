@@ -27,3 +27,9 @@ if {[llength [get_pins -quiet */SI]]} {
 # scan_en is high, and these modes hold scan_en at 0, so no functional state
 # sensitizes the path. Shift times it at 10 ns, and the hold check stays.
 set_false_path -setup -from [get_ports scan_in*]
+
+# Drop the setup check to the scan outputs here. A tester samples scan_out
+# only while it shifts, at the 10 ns period that the shift SDC times, and
+# never at the core rate. The last flop of a chain in slice 3 is over 300 um
+# from the south edge. The hold check stays.
+set_false_path -setup -to [get_ports scan_out*]
