@@ -133,6 +133,76 @@ ci-checks: ci-flow
 	LEVEL=bwe_slice PLACED_STAGE=global_place openroad -no_init -exit scripts/check_floorplan.tcl
 	PLACED_STAGE=global_place tclsh scripts/check_floorplan_case.tcl bwe_slice tests/cases/floorplan_bad_slice.tcl orientation keep-out "pin sides" "chain "
 
+# Scan chain definitions, the slice's first since the top's chains run through it
+.PHONY: scan-chains scan-shift bist-netlist
+scan-chains: $(BUILD)/bwe_slice/final.odb $(BUILD)/indigirka_bwe/final.odb
+	LEVEL=bwe_slice RESULTS_DIR=$(BUILD)/bwe_slice openroad -no_splash -exit scripts/scan_chains.tcl
+	LEVEL=indigirka_bwe RESULTS_DIR=$(BUILD)/indigirka_bwe SLICE_SCAN_CHAINS=$(BUILD)/bwe_slice/bwe_slice.scan_chains \
+	  openroad -no_splash -exit scripts/scan_chains.tcl
+	@if LEVEL=bwe_slice RESULTS_DIR=$(BUILD)/scan_case DATABASE=$(BUILD)/bwe_slice/final.odb \
+	  CASE=tests/cases/scan_chains_cut.tcl openroad -no_splash -exit scripts/scan_chains.tcl; then \
+	  echo "FAIL: the chain tracer passed a cut chain"; exit 1; \
+	else \
+	  echo "The chain tracer failed its cut chain, as it must"; \
+	fi
+
+# Shift every chain of the final netlists, and show that a bypassed flop fails
+scan-shift: scan-chains
+	python3 scripts/netlist_sim.py shift --jobs $(THREADS)
+	@if python3 scripts/netlist_sim.py shift --jobs $(THREADS) --case tests/cases/scan_bypass_flop.py; then \
+	  echo "FAIL: the shift run passed a chain with a bypassed flop"; exit 1; \
+	else \
+	  echo "The shift run failed its bypassed flop, as it must"; \
+	fi
+
+# Run the bench's BIST session on the final netlists
+bist-netlist: $(BUILD)/bwe_slice/final.odb $(BUILD)/indigirka_bwe/final.odb
+	python3 scripts/netlist_sim.py bist --jobs $(THREADS)
+
+# Hold each routed level to its SLVT share, utilisation, channels, pin sides
+# and macro orientation, and show that damaged copies fail
+.PHONY: level-checks clock-levels flat-timing checks signoff
+level-checks: $(BUILD)/bwe_slice/final.odb $(BUILD)/indigirka_bwe/final.odb
+	LEVEL=bwe_slice RESULTS_DIR=$(BUILD)/bwe_slice STAGE=final openroad -no_splash -exit scripts/check_level.tcl
+	LEVEL=indigirka_bwe RESULTS_DIR=$(BUILD)/indigirka_bwe STAGE=final openroad -no_splash -exit scripts/check_level.tcl
+	@for level_case in bwe_slice:level_bad_slice indigirka_bwe:level_bad_top; do \
+	  level=$${level_case%%:*}; case_name=$${level_case#*:}; \
+	  if LEVEL=$$level RESULTS_DIR=$(BUILD)/$$level STAGE=final CASE=tests/cases/$$case_name.tcl \
+	    openroad -no_splash -exit scripts/check_level.tcl; then \
+	    echo "FAIL: the level check passed $$case_name"; exit 1; \
+	  fi; \
+	  echo "The level check failed $$case_name, as it must"; \
+	done
+
+# Clock insertion and skew across the levels at SS and FF
+clock-levels: $(BUILD)/bwe_slice/final.odb $(BUILD)/indigirka_bwe/final.odb
+	RESULTS_DIR=$(BUILD)/clock_levels sta -no_init -no_splash -exit scripts/clock_levels.tcl
+
+# Flat timing of the top with the slice netlists and their parasitics, every
+# mode at SS and FF, and a damaged constraint that must fail
+flat-timing: $(BUILD)/bwe_slice/final.odb $(BUILD)/indigirka_bwe/final.odb
+	RESULTS_DIR=$(BUILD)/flat_timing JOBS=2 sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	@if RESULTS_DIR=$(BUILD)/flat_timing_case CASE=tests/cases/flat_bad_constraints.tcl MODE=func CORNER=SS \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl; then \
+	  echo "FAIL: flat timing passed a constraint that matches nothing"; exit 1; \
+	else \
+	  echo "Flat timing failed its damaged constraint, as it must"; \
+	fi
+
+# The project's own checks of the final layout and netlists
+checks: fourstate scan-shift bist-netlist level-checks clock-levels flat-timing
+
+# Rebuild both levels to GDS and views, run the complete sign-off of the
+# slice and then of the top, and then the project's own checks. Every step
+# runs, and the target fails if any of them failed.
+signoff:
+	$(MAKE) slice-gds slice-views top-gds top-views
+	@status=0; \
+	signoff run signoff/bwe_slice.toml --out $(BUILD)/signoff/bwe_slice -j $(THREADS) || status=1; \
+	signoff run signoff/indigirka_bwe.toml --out $(BUILD)/signoff/indigirka_bwe -j $(THREADS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
 # Four-state reset simulation of the RTL, and its damaged case, which must fail
 .PHONY: fourstate
 fourstate:
