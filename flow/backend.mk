@@ -17,9 +17,13 @@ $(foreach corner,$($(1)_VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(
 	  flow/run.sh $(BUILD)/$(1) views_$$$$corner $(OPENROAD) flow/views.tcl || exit 1; \
 	done
 
+$(call stamp_rule,$(1),final_image,flow/image.tcl $(SESSION_FILES) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/final.odb)
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final_image.inputs
+	$(call run_stage,$(1),final_image,env STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl)
+
 .PHONY: $($(1)_NAME)-finish $($(1)_NAME)-gds $($(1)_NAME)-views
 $($(1)_NAME)-finish: $(BUILD)/$(1)/final.odb
-$($(1)_NAME)-gds: $(BUILD)/$(1)/final.gds
+$($(1)_NAME)-gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
 $($(1)_NAME)-views: $(BUILD)/$(1)/views/$(1).lef
 endef
 

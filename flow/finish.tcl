@@ -2,6 +2,16 @@
 source flow/open.tcl
 read_db $results/route.odb
 
+# Rename the scan output buffers, whose names hold a bit index before their
+# end. The parasitics reader took scan_out\[0\]_buffer for no instance and left
+# the eight nets around these buffers without parasitics.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(\w+)\[(\d+)\]_buffer$} [$inst getName] -> port index]} {
+    puts "Renaming [$inst getName] to ${port}_buffer_$index"
+    $inst rename ${port}_buffer_$index
+  }
+}
+
 # Count the cells and area of the routed level, without fill
 report_level_figures final
 
