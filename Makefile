@@ -198,8 +198,8 @@ checks: fourstate scan-shift bist-netlist level-checks clock-levels flat-timing
 signoff:
 	$(MAKE) slice-gds slice-views top-gds top-views
 	@status=0; \
-	signoff run signoff/bwe_slice.toml --out $(BUILD)/signoff/bwe_slice -j $(THREADS) || status=1; \
-	signoff run signoff/indigirka_bwe.toml --out $(BUILD)/signoff/indigirka_bwe -j $(THREADS) || status=1; \
+	signoff run signoff/bwe_slice.toml --out $(BUILD)/signoff/bwe_slice -j $(THREADS) --record || status=1; \
+	signoff run signoff/indigirka_bwe.toml --out $(BUILD)/signoff/indigirka_bwe -j $(THREADS) --record || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

@@ -71,6 +71,37 @@ marks a stage that the run did not reach.
      - 8,443
      - route_trial.rst
 
+   * - M2 and M3 held back, ten-thread detailed route
+     - ``bwe_slice``
+     - finish (filled, extracted), GDS and views
+     - -7.1
+     - -17.4
+     - -0.4 (FF)
+     - 0
+     - 0 (router)
+     - 8,410
+     - route.rst
+   * - top on the slice's clock-tree view
+     - ``indigirka_bwe``
+     - clock tree
+     - 0.0
+     - 0.0
+     - 6.2 (FF)
+     - \-
+     - \-
+     - 7,853
+     - route.rst
+   * - top global route
+     - ``indigirka_bwe``
+     - global route, hold repair stopped
+     - -200.3
+     - -11,440.1
+     - -154.6 (FF)
+     - 0
+     - \-
+     - 7,853 (before repair)
+     - route.rst
+
 The first synthesis and the choice of TAIL_BANKS are in sizing.rst. The
 pictures ``bwe_slice_place.png`` and ``indigirka_bwe_place.png`` show both
 levels after detailed placement.

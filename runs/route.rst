@@ -47,8 +47,62 @@ up:
      - 150,221 (34.3%)
      - 180,112 (36.3%)
 
-The first pass of the detailed router then left 20,790 violations after 36
-minutes on ten threads, and the second pass 2,682 after another 49 minutes.
+The detailed router then converged on ten threads in 2 hours 29 minutes
+(``make slice-route``, 21.4 CPU hours, 23.9 GB at its peak):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations left
+     - Minutes
+   * - first
+     - 20,790
+     - 36
+   * - 1 to 3 (optimization)
+     - 2,682, then 1,810, then 39
+     - 49, 36, 15
+   * - 4 to 6 (guides and stubborn tiles)
+     - 7, 7, then 0
+     - 3, 0.4, 9
+
+The violations that remain after the first pass sit mostly on M2, where the
+cells' pins are reached. The next pass should look at pin access before it
+looks at layers again, since holding back M2 cut the first pass's count by
+only a fifth.
+
+Slice at the finish
+===================
+
+The finish stage fills the rows, names the four scan output buffers
+``scan_out_buffer_N`` and extracts the wires with the kit's rule set. The
+first complete sign-off run showed that the names ``scan_out[N]_buffer``,
+with a bit index before their end, defeat the parasitics reader::
+
+    [WARNING STA-1648] .../SS.spef line 1435147, instance scan_out\[0\]_buffer:A not found.
+    fail SS: 8 of 66763 loaded nets have no or partial parasitics (unrouted or open?)
+
+Power and IR drop could not run for that reason. The scan stage that creates
+the buffers should give them plain names in the next pass, so that the
+rename in the finish stage can go.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``make slice-gds``, flow constraints)
+     - Result
+   * - cells, without fill and taps
+     - 65,892 (7,989 flops)
+   * - utilisation of the core
+     - 57.4%
+   * - SLVT share
+     - 4.1%
+   * - setup WNS / TNS at SS
+     - -7.1 / -17.4 ps
+   * - hold WNS at FF
+     - -0.4 ps (one endpoint)
+   * - detailed-routing violations
+     - 0
 
 The clock tree of the top
 =========================
@@ -80,3 +134,36 @@ missed the 850 MHz output budget by up to 81 ps after the tree::
 
 A tester samples ``scan_out`` only while it shifts at 10 ns, so the core-rate
 modes now drop that setup check with a written reason. Shift times it.
+
+The top after its clock tree
+============================
+
+With those three fixes the top's clock-tree stage closed to 0.0 ps of setup
+and 6.2 ps of hold (SS and FF, flow constraints, placement parasitics, 41,268
+cells placed). Its tree is far from balanced, though. The flops' clock
+arrives between 274 and 719 ps at SS (445 ps of skew in
+``cts.skew.rpt``), and the repair covered the difference with hold buffers.
+
+Global routing of the top closed without overflow after 15 extra iterations
+(701,504 um of wire), and the routed estimate of the clock wires moved the
+tree further. Timing before repair was -200.3 ps of setup and -154.6 ps of
+hold:
+
+* Setup: the output FIFO's clock gate takes its enable from
+  ``m_axis_tready``, whose budget leaves 55% of the period outside, and the
+  gate is clocked 430 ps before the flops. Repair reached -184 ps on 26
+  endpoints. The cure is in the RTL (a registered enable, or no gate on that
+  path).
+* Hold: paths between flops of one clock, such as the register port's write
+  data into the hub map's data register, see 255 ps of skew at FF::
+
+      382.6  382.6   clock network delay (propagated)   (launch)
+      637.6  637.6   clock network delay (propagated)   (capture)
+                     -154.6   slack (VIOLATED)
+
+Hold repair over 1,972 endpoints made no progress in an hour and was
+stopped, so the top has no routed database, GDS or sign-off run. The next
+pass must balance the top's tree (its delay chains are cut by
+``flow/cts.tcl`` to favour the slice's gated adders, which the top does not
+need) and build it with wire values that global routing confirms, before
+any more repair.

@@ -10,28 +10,32 @@ the top level `indigirka_bwe`, with 24 SRAM macros.
 
 ![Top level after placement](runs/indigirka_bwe_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-850 MHz. A trial of the clock tree and global routing on the slice closed to
--15.3 ps with no overflow (`runs/route_trial.rst`), but detailed routing, GDS
-and the complete `signoff` run are open, and every open item stands in
-`signoff/pending`. The RTL is not frozen yet.
+The design is **not signed off**. The slice, `bwe_slice`, is routed to GDS
+with no detailed-routing violation and has had a complete `signoff` run, which
+is SIGNOFF FAIL with its misses in `signoff/pending`. The top level is placed
+and has its clock tree, but its global routing stopped in hold repair, so it
+has no GDS and no complete sign-off run (`runs/route.rst`). The RTL is not
+frozen yet.
+
+![Slice after routing](runs/bwe_slice_final.png)
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns | slice placed WNS -13.5 ps, top placed WNS 0.0 ps (func, SS, before the clock tree) | `runs/place.rst` |
+| core clock, SS 0.63 V 100 C | 1.176 ns | slice routed WNS -7.1 ps (5 endpoints); top -200.3 ps at global route before repair | `make slice-gds`, `runs/route.rst` |
+| hold, FF 0.77 V 0 C | 0 ps | slice routed -0.4 ps (one endpoint); top -154.6 ps at global route | `runs/route.rst` |
 | edge throughput | at least 1.99 beats per cycle | 2.000 | bench `test=workload` |
 | merge and drain per tile | at most 1,600 cycles | 1,265 | bench `test=tile` |
-| BIST session | at most 50,000 cycles | 18,061 | bench `test=bist` |
-| slice cells | about 27,000 planned, at most 81,000 synthesized | 54,279 | `runs/sizing.rst` |
-| top own cells | about 16,000 planned, at most 48,000 synthesized | 39,384 | `runs/sizing.rst` |
-| slice starting utilisation | 53% | 53% at floorplan, 54.3% placed | `runs/place.rst` |
-| SLVT share | at most 28% of cells | slice 4.2%, top 4.4% placed | `runs/place.rst` |
-| scan chains within 3% of the mean | 3% | 16 chains, within 0.05% | `runs/place.rst` |
-| hold, FF 0.77 V 0 C | 0 ps | not measured on a built clock tree | open |
-| static IR drop | 1.8% top, 0.6% slice | not measured | open |
-| DRC, LVS, antennas | clean | not run | open |
+| BIST session | at most 50,000 cycles | 18,061 (RTL, and the placed netlists) | bench `test=bist`, `scripts/netlist_sim.py bist` |
+| slice cells | about 27,000 planned, at most 81,000 synthesized | 54,279 synthesized, 65,892 routed | `runs/sizing.rst`, `runs/route.rst` |
+| top own cells | about 16,000 planned, at most 48,000 synthesized | 39,384 synthesized, 41,268 placed | `runs/sizing.rst` |
+| slice starting utilisation | 53% | 52.97% at floorplan, 57.4% routed | `scripts/check_level.tcl` on the routed slice |
+| SLVT share | at most 28% of cells | slice 4.1% routed, top 3.5% after its clock tree | `runs/route.rst` |
+| scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops (routed); top 16 chains of 2,587 to 2,589 (placed) | `scripts/scan_chains.tcl` |
+| detailed-routing violations | 0 | slice 0 | `runs/route.rst` |
+| static IR drop | 1.8% top, 0.6% slice | not measured yet (see `signoff/pending`) | open |
+| DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass in the first complete run; top not routed | `signoff run signoff/bwe_slice.toml` |
 
 The bench figures come from `signoff run signoff/indigirka_bwe.toml --only
 lock,design,bench` on the RTL (Verilator), where all ten runs pass.
@@ -53,11 +57,17 @@ floorplan in `tests/cases/`.
 
 | command | what it builds |
 |---|---|
-| `make ci` | the checks above |
-| `make mutants` | the top's mutant run, left out of CI because Yosys's read of the flattened top once stopped and once stalled for over an hour (25 of 30 caught, 26 needed) |
-| `make all` | both levels synthesized, floorplanned, with power grid, placed, with scan chains, pictures and timing reports |
-| `make slice-place`, `make top-place` | one level up to placement |
+| `make ci` | the checks above and the four-state reset run (`scripts/fourstate.sh`, with its damaged case) |
+| `make mutants` | the top's mutant run, left out of CI because Yosys's read of the flattened top once stopped and once stalled for over an hour (27 of 30 caught, 26 needed) |
+| `make all` | both levels synthesized, floorplanned, with power grid, placed, with scan chains, the slice's clock tree, pictures and timing reports |
+| `make slice-route`, `make top-route` | one level through clock tree, global routing and detailed routing |
+| `make slice-gds slice-views` | the slice filled, extracted and streamed, and its hand-off views in `build/bwe_slice/views/` (LEF, Liberty at SS, TT and FF, each written in its own session, netlist, SPEF, SDC) |
+| `make signoff` | both levels rebuilt to GDS and views, the complete `signoff` run of the slice and then the top, and the own checks below; it takes hours |
+| `make checks` | the own checks: `fourstate`, `scan-shift` (after `scan-chains`), `bist-netlist`, `level-checks`, `clock-levels`, `flat-timing`, each with a damaged case that must fail |
 | `make synth LEVEL=bwe_slice` | one stage of one level |
+
+The scan chain definition for hand-off is `build/<level>/<level>.scan_chains`,
+written by `make scan-chains`.
 
 Results go to `build/<level>/`, one database for each stage. A stage runs again
 when the content of its inputs changes. Link `build/` to a folder outside the
@@ -74,4 +84,4 @@ checkout if you want to keep results across checkouts.
 | `signoff/` | the specification's limits, the sign-off configurations and `pending` |
 | `doc/` | specification, interface and review table |
 | `runs/` | the run table, run records and layout pictures |
-| `scripts/`, `tests/cases/` | the floorplan and scan check and its failing input |
+| `scripts/`, `tests/cases/` | the project's own checks (floorplan, level, scan chains, shift and BIST netlist runs, four-state run, clock levels, flat timing) and their failing inputs |
