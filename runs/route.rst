@@ -167,3 +167,21 @@ pass must balance the top's tree (its delay chains are cut by
 ``flow/cts.tcl`` to favour the slice's gated adders, which the top does not
 need) and build it with wire values that global routing confirms, before
 any more repair.
+
+Complete sign-off of the slice
+==============================
+
+The second complete run (``signoff run signoff/bwe_slice.toml --record``),
+after the finish stage renamed the scan output buffers, passed size, design,
+bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, antenna, power (30.5 mW), ir, drc, lvs,
+corners, parasitics, sdc, constrained and exceptions on every measured item.
+Three checks miss and stand in ``signoff/pending``::
+
+    fail setup/func/SS: -0.007067 ns (at least 0), g_bank[2].u_engine.stage_valid[3]_reg/QN to g_bank[2].u_engine.g_lane[1].u_add.stage1_aligned[25]_reg/D; 5 of 17086 endpoints miss
+    fail hold/func/FF: -0.000355 ns (at least 0), lanes_q[105]_reg/QN to g_bank[0].u_engine.addend_q[0][25]_reg/SI; 1 of 17090 endpoints miss
+    fail port_skew/func/SS/core_clk: 0.07066 ns (at most 0.0588), u_readout.chain_data_q[6]_reg/CLK at 0.2221, mean 0.2928
+    fail port_buffers: 35 ports meet logic with no buffer or pad between
+
+The drc check ran its deck on 58 of the die's 288 windows, as it draws them,
+and judged no marker. The figures of the run are in ``signoff.csv``.

@@ -12,7 +12,9 @@ the top level `indigirka_bwe`, with 24 SRAM macros.
 
 The design is **not signed off**. The slice, `bwe_slice`, is routed to GDS
 with no detailed-routing violation and has had a complete `signoff` run, which
-is SIGNOFF FAIL with its misses in `signoff/pending`. The top level is placed
+is SIGNOFF FAIL on three checks (slack by 7.1 ps, port skew, port buffers),
+each listed with its figure in `signoff/pending`; its figures are in
+`runs/signoff.csv`. The top level is placed
 and has its clock tree, but its global routing stopped in hold repair, so it
 has no GDS and no complete sign-off run (`runs/route.rst`). The RTL is not
 frozen yet.
@@ -34,8 +36,8 @@ frozen yet.
 | SLVT share | at most 28% of cells | slice 4.1% routed, top 3.5% after its clock tree | `runs/route.rst` |
 | scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops (routed); top 16 chains of 2,587 to 2,589 (placed) | `scripts/scan_chains.tcl` |
 | detailed-routing violations | 0 | slice 0 | `runs/route.rst` |
-| static IR drop | 1.8% top, 0.6% slice | not measured yet (see `signoff/pending`) | open |
-| DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass in the first complete run; top not routed | `signoff run signoff/bwe_slice.toml` |
+| static IR drop | 1.8% top, 0.6% slice | slice within its limit (ir check passes, 30.5 mW); top not routed | `signoff run signoff/bwe_slice.toml --record` |
+| DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass; top not routed | `signoff run signoff/bwe_slice.toml --record` |
 
 The bench figures come from `signoff run signoff/indigirka_bwe.toml --only
 lock,design,bench` on the RTL (Verilator), where all ten runs pass.
