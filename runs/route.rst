@@ -140,7 +140,7 @@ The top after its clock tree
 
 With those three fixes the top's clock-tree stage closed to 0.0 ps of setup
 and 6.2 ps of hold (SS and FF, flow constraints, placement parasitics, 41,268
-cells placed). Its tree is far from balanced, though. The flops' clock
+cells placed, 3.5% of them SLVT). Its tree is far from balanced, though. The flops' clock
 arrives between 274 and 719 ps at SS (445 ps of skew in
 ``cts.skew.rpt``), and the repair covered the difference with hold buffers.
 

@@ -34,7 +34,7 @@ frozen yet.
 | top own cells | about 16,000 planned, at most 48,000 synthesized | 39,384 synthesized, 41,268 placed | `runs/sizing.rst` |
 | slice starting utilisation | 53% | 52.97% at floorplan, 57.4% routed | `scripts/check_level.tcl` on the routed slice |
 | SLVT share | at most 28% of cells | slice 4.1% routed, top 3.5% after its clock tree | `runs/route.rst` |
-| scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops (routed); top 16 chains of 2,587 to 2,589 (placed) | `scripts/scan_chains.tcl` |
+| scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops (routed); top 16 chains of 2,587 to 2,589 (placed, before the scan_en tree was added) | `scripts/scan_chains.tcl` |
 | detailed-routing violations | 0 | slice 0 | `runs/route.rst` |
 | static IR drop | 1.8% top, 0.6% slice | slice within its limit (ir check passes, 30.5 mW); top not routed | `signoff run signoff/bwe_slice.toml --record` |
 | DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass; top not routed | `signoff run signoff/bwe_slice.toml --record` |
