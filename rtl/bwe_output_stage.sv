@@ -68,7 +68,6 @@ module bwe_output_stage
   logic [COUNT_BITS-1:0]   reserved_popped;
 
   logic                    load;
-  logic                    output_clk;
   logic                    valid_q;
   logic                    last_q;
   entry_t                  head;
@@ -161,17 +160,16 @@ module bwe_output_stage
     end
   end
 
-  // Output register
-  bwe_clock_gate u_output_gate (
-    .clk(core_clk),
-    .enable(load),
-    .test_enable(scan_en),
-    .gated_clk(output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    m_axis_tdata <= head.data;
-    m_axis_tuser <= {head.hub, active_base, head.vertex};
+  // Output register, loaded by enable rather than behind a clock gate. The
+  // enable follows m_axis_tready, whose budget leaves 45% of the period
+  // inside, and a gate in front of 273 flops is clocked well ahead of them:
+  // the first clock trees of the top missed that gate's enable by 184 ps and
+  // 206 ps at SS.
+  always_ff @(posedge core_clk) begin
+    if (load) begin
+      m_axis_tdata <= head.data;
+      m_axis_tuser <= {head.hub, active_base, head.vertex};
+    end
   end
 
   // Keep a presented beat through a flush until it is accepted, since an
