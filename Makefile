@@ -18,7 +18,7 @@ OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 YOSYS := yosys
 
 .PHONY: all ci ci-flow ci-signoff ci-early ci-checks mutants clean FORCE
-all: slice-place slice-cts slice-abstract slice-image slice-report top-place top-image top-report
+all: slice-place slice-cts slice-image slice-report top-place top-image top-report
 
 # Run one stage: $(1) level, $(2) stage, $(3) command
 run_stage = @LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) SDC_FILES="$($(1)_SDC_FILES)" RTL_FILES="$(RTL_FILES)" \
@@ -92,13 +92,6 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 include flow/backend.mk
 
-# Slice abstract for the top, one session per corner
-$(eval $(call stamp_rule,bwe_slice,abstract,flow/abstract.tcl $(SESSION_FILES) flow/config/bwe_slice.tcl $(wildcard constraints/bwe_slice/*.sdc) $(BUILD)/bwe_slice/cts.odb))
-$(indigirka_bwe_BLOCK_VIEWS) &: $(BUILD)/bwe_slice/abstract.inputs
-	$(call run_stage,bwe_slice,abstract_SS,env CORNERS=SS SDC_FILES=$(bwe_slice_VIEW_SDC) $(OPENROAD) flow/abstract.tcl)
-	$(call run_stage,bwe_slice,abstract_FF,env CORNERS=FF SDC_FILES=$(bwe_slice_VIEW_SDC) $(OPENROAD) flow/abstract.tcl)
-.PHONY: slice-abstract
-slice-abstract: $(BUILD)/bwe_slice/bwe_slice.lef
 
 # Stages of the level named by LEVEL
 STAGES := synth floorplan pdn global-place place cts global-route route image report

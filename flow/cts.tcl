@@ -59,6 +59,43 @@ foreach inst [$block getInsts] {
 }
 puts "Disconnected [llength $macro_clock_pins] macro clock pins"
 
+# Take off, too, the registers that stand east of the hardened blocks' west
+# edge, in the channels between them. With them in, the tree's bounding box
+# spanned the whole die; its branch points fell over the blocks, and the
+# detours spread the clock of the top's own flops over 195 ps at SS. They
+# join the built tree in small clusters, like the macro pins.
+set far_clock_pins {}
+if {[info exists cts_far_of_master]} {
+  set far_x ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $cts_far_of_master} {
+      set x [[$inst getBBox] xMin]
+      if {$far_x eq "" || $x < $far_x} {
+        set far_x $x
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [[$inst getBBox] xMin] < $far_x} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in $clock_ports} {
+          lappend far_clock_pins [list $iterm [$bterm getName]]
+          $iterm disconnect
+        }
+      }
+    }
+  }
+  puts "Disconnected [llength $far_clock_pins] register clock pins east of the blocks' west edge"
+}
+
 # Build the tree from the flop flavour's buffers
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis \
@@ -152,8 +189,14 @@ proc flop_arrivals {} {
     }
   }
   set means {}
+  set all {}
   dict for {key list} $values {
     dict set means {*}$key [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+    dict lappend all [lindex $key 0] {*}$list
+  }
+  # and of all of a port's flops, gated or not
+  dict for {port list} $all {
+    dict set means $port all [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
   }
   return $means
 }
@@ -163,17 +206,22 @@ proc flop_arrivals {} {
 # runs long. Without it the slice's ungated flops are clocked about 50 ps before
 # the gated ones at SS, which suits the paths from the control registers into
 # the gated adder stages and needed fewer hold repairs than a balanced tree.
-foreach root [$block getInsts] {
-  if {[string match clkbuf_regs_* [$root getName]]} {
-    foreach inst [root_chain $root] {
-      remove_buffer $inst
+# A level that sets cts_cut_delay_chains to 0 keeps the builder's balance.
+set clock_ports_cut {}
+if {![info exists cts_cut_delay_chains] || $cts_cut_delay_chains} {
+  set clock_ports_cut $clock_ports
+  foreach root [$block getInsts] {
+    if {[string match clkbuf_regs_* [$root getName]]} {
+      foreach inst [root_chain $root] {
+        remove_buffer $inst
+      }
     }
   }
 }
 
 # Shorten the chain ahead of each clock-gate tree until its flops are no later
 # than the ungated ones, since the tree builder sizes it from the same estimate
-foreach port $clock_ports {
+foreach port $clock_ports_cut {
   set root [$block findInst clkbuf_0_[[[$block findBTerm $port] getNet] getName]]
   if {$root eq "NULL"} {
     continue
@@ -197,25 +245,30 @@ dict for {port means} [flop_arrivals] {
     [expr {[dict exists $means 1] ? [format "%.1f ps" [dict get $means 1]] : "none"}]]
 }
 
-# Collect the buffers of the ungated register trees with their ports, positions and arrivals
-set taps {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
+# Return the buffers of the ungated register trees with their ports, positions
+# and arrivals, leaving out the names that match a pattern
+proc collect_taps {{exclude ""}} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || ($exclude ne "" && [string match $exclude [$inst getName]])} {
+      continue
+    }
+    set root [clock_root [$inst findITerm A]]
+    if {[llength $root] != 2 || [lindex $root 1]} {
+      continue
+    }
+    set port [lindex $root 0]
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$output getAvgXY] found x y
+    set arrival [get_property [sta::find_pin [$inst getName]/Y] arrival_max_rise]
+    lappend taps [list [$output getNet] $port $x $y $arrival]
   }
-  set root [clock_root [$inst findITerm A]]
-  if {[llength $root] != 2 || [lindex $root 1]} {
-    continue
-  }
-  set port [lindex $root 0]
-  set output [$inst findITerm Y]
-  if {[$output getNet] eq "NULL"} {
-    continue
-  }
-  lassign [$output getAvgXY] found x y
-  set arrival [get_property [sta::find_pin [$inst getName]/Y] arrival_max_rise]
-  lappend taps [list [$output getNet] $port $x $y $arrival]
+  return $taps
 }
+set taps [collect_taps]
 
 # Return the delay at SS of a new clock branch of some length in microns. Its
 # buffer takes 37 ps. Up to 150 um, which repair_clock_nets leaves unbuffered,
@@ -236,6 +289,162 @@ proc branch_delay {distance} {
 # 100 um of wire saw 200 ps of slew at TT.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set branches {}
+
+# Insert a chain of delay buffers ahead of an input pin, beside its instance,
+# and return the chain's first buffer
+set pads 0
+proc insert_pads {iterm count} {
+  global pads
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  lassign [[$iterm getInst] getLocation] x y
+  set first ""
+  for {set index 0} {$index < $count} {incr index} {
+    set input [$iterm getNet]
+    set pad [odb::dbInst_create $block $master clkpad_$pads]
+    set net [odb::dbNet_create $block clknet_pad_$pads]
+    incr pads
+    $net setSigType CLOCK
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    $iterm disconnect
+    [$pad findITerm A] connect $input
+    [$pad findITerm Y] connect $net
+    $iterm connect $net
+    set first $pad
+  }
+  return $first
+}
+
+# Return the late arrival at SS of a macro's registers: its clock pin's plus its insertion
+proc block_arrival {entry} {
+  lassign $entry iterm port insertion
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [expr {[get_property $pin arrival_max_rise] + $insertion}]
+}
+
+# Balance the hardened blocks (cts_balance_blocks), whose own trees the top
+# cannot change. Each block's pin gets a buffer beside it, fed from a root
+# buffer at the clock port, so that the farthest block is clocked as early as
+# it can be. The nearer blocks then get delay buffers ahead of their branch,
+# and the register tree gets them ahead of its root, until the blocks' and the
+# top's registers are clocked together. With the blocks hung on taps of the
+# tree instead, the slice farthest east ran 220 ps behind the top's flops and
+# the nearest 84 ps.
+set block_pins {}
+if {[info exists cts_balance_blocks] && $cts_balance_blocks} {
+  set others {}
+  foreach entry $macro_clock_pins {
+    if {[lindex $entry 2] > 0} {
+      lappend block_pins $entry
+    } else {
+      lappend others $entry
+    }
+  }
+  set macro_clock_pins $others
+}
+if {[llength $block_pins] > 0} {
+  set tree_nets {}
+  foreach tap $taps {
+    dict set tree_nets [[lindex $tap 0] getName] 1
+  }
+  set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set trunks {}
+  foreach entry $block_pins {
+    lassign $entry iterm port insertion
+    set port_net [[$block findBTerm $port] getNet]
+    if {![dict exists $trunks $port]} {
+      dict set trunks $port [$port_net getITerms]
+    }
+    # One trunk a block, from a root buffer at the port to a buffer beside the
+    # pin, buffered along its length below. One trunk shared by the four
+    # slices clocked the farthest at 442 ps, and a delay buffer on one branch
+    # moved the others.
+    set index [llength $branches]
+    set bterm_box [[$block findBTerm $port] getBBox]
+    set root [odb::dbInst_create $block $buffer_master clkbuf_blocks_$index]
+    $root setLocation [$bterm_box xMin] [$bterm_box yMin]
+    $root setPlacementStatus PLACED
+    set trunk_net [odb::dbNet_create $block clknet_blocks_$index]
+    $trunk_net setSigType CLOCK
+    [$root findITerm A] connect $port_net
+    [$root findITerm Y] connect $trunk_net
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_branch_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block clknet_branch_$index]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $trunk_net
+    [$buffer findITerm Y] connect $branch
+    $iterm connect $branch
+    lappend branches $branch
+  }
+  estimate_parasitics -placement
+  repair_clock_nets
+  estimate_parasitics -placement
+
+  # Delay the nearer blocks, one buffer at a time, to the latest one
+  set latest 0.0
+  foreach entry $block_pins {
+    set latest [expr {max($latest, [block_arrival $entry])}]
+  }
+  foreach entry $block_pins {
+    lassign $entry iterm port insertion
+    set branch_input ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set branch_input [[$candidate getInst] findITerm A]
+      }
+    }
+    while {1} {
+      set arrival [block_arrival $entry]
+      set pad [insert_pads $branch_input 1]
+      estimate_parasitics -placement
+      set padded [block_arrival $entry]
+      if {abs($padded - $latest) >= abs($arrival - $latest)} {
+        # The last buffer overshot: take it out again
+        remove_buffer $pad
+        estimate_parasitics -placement
+        break
+      }
+    }
+    puts [format "Clock of %s's registers at %.1f ps, the latest block's at %.1f ps" \
+      [[$iterm getInst] getName] [block_arrival $entry] $latest]
+  }
+
+  # Delay each port's register tree to the blocks
+  dict for {port roots} $trunks {
+    set means [flop_arrivals]
+    set mean [dict get $means $port 0]
+    if {$mean >= $latest} {
+      continue
+    }
+    # Measure one buffer's delay, then add the rest at once
+    foreach root $roots {
+      insert_pads $root 1
+    }
+    set step [expr {[dict get [flop_arrivals] $port 0] - $mean}]
+    set count [expr {max(0, round(($latest - $mean) / max($step, 1.0)) - 1)}]
+    foreach root $roots {
+      insert_pads $root $count
+    }
+    set after [dict get [flop_arrivals] $port 0]
+    puts [format "Delayed the %s register tree by %d buffers of %.1f ps: its flops at %.1f ps, the blocks' at %.1f ps" \
+      $port [expr {$count + 1}] $step $after $latest]
+  }
+
+  # Measure again, and take the register trees' taps with their new arrivals,
+  # leaving out the blocks' branches and the delay buffers
+  set flop_arrival {}
+  dict for {port means} [flop_arrivals] {
+    dict set flop_arrival $port [dict get $means 0]
+  }
+  set taps [lmap tap [collect_taps] {
+    expr {[dict exists $tree_nets [[lindex $tap 0] getName]] ? $tap : [continue]}
+  }]
+}
+
 foreach entry $macro_clock_pins {
   lassign $entry iterm port insertion
   lassign [$iterm getAvgXY] found x y
@@ -272,9 +481,128 @@ foreach entry $macro_clock_pins {
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_arrival $best_distance $target]
 }
 
+# Hang the far registers on the tree in clusters of up to 16 within 20 um,
+# each cluster on a buffer at its centre, driven from the tap that best
+# matches the mean arrival of the ungated flops
+set clusters {}
+foreach entry [lsort -real -index 2 [lmap entry $far_clock_pins {
+  lassign $entry iterm port
+  lassign [$iterm getAvgXY] found x y
+  list $iterm $port [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}]] {
+  lassign $entry iterm port x y
+  set placed 0
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    lassign [lindex $clusters $index] cluster_port members
+    if {$cluster_port ne $port || [llength $members] >= 16} {
+      continue
+    }
+    lassign [lindex $members 0] first first_x first_y
+    if {abs($first_x - $x) <= 20 && abs($first_y - $y) <= 20} {
+      lset clusters $index 1 [concat $members [list [list $iterm $x $y]]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend clusters [list $port [list [list $iterm $x $y]]]
+  }
+}
+foreach cluster $clusters {
+  lassign $cluster port members
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    set sum_x [expr {$sum_x + [lindex $member 1]}]
+    set sum_y [expr {$sum_y + [lindex $member 2]}]
+  }
+  set x [expr {round($sum_x / [llength $members] * $dbu)}]
+  set y [expr {round($sum_y / [llength $members] * $dbu)}]
+  set target [dict get $flop_arrival $port]
+  set best ""
+  set best_cost 1e12
+  foreach tap $taps {
+    lassign $tap net tap_port tap_x tap_y arrival
+    if {$tap_port ne $port} {
+      continue
+    }
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    set cost [expr {abs($arrival + [branch_delay $distance] - $target) + 0.05 * $distance}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_distance $distance
+      set best_arrival $arrival
+    }
+  }
+  set name [llength $branches]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_branch_$name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block clknet_branch_$name]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $branch
+  foreach member $members {
+    [lindex $member 0] connect $branch
+  }
+  lappend branches $branch
+  puts [format "Clocked %d registers near %.1f %.1f from %s at %.1f ps, %.1f um away, for %.1f ps" \
+    [llength $members] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$best getName] $best_arrival $best_distance $target]
+}
+
 # Buffer the new clock wires
 estimate_parasitics -placement
 repair_clock_nets
+
+# The macros and far registers load the tree's taps and move its flops. Take
+# delay buffers out of the register tree's root, or add them, until the mean
+# of all its flops, gated or not, is nearest the blocks' registers.
+if {[llength $block_pins] > 0} {
+  dict for {port roots} $trunks {
+    set latest 0.0
+    foreach entry $block_pins {
+      if {[lindex $entry 1] eq $port} {
+        set latest [expr {max($latest, [block_arrival $entry])}]
+      }
+    }
+    set mean [dict get [flop_arrivals] $port all]
+    while {1} {
+      set pads_before [lmap root $roots {net_driver [$root getNet]}]
+      if {$mean > $latest} {
+        if {![string match clkpad_* [[lindex $pads_before 0] getName]]} {
+          break
+        }
+        foreach pad $pads_before {
+          remove_buffer $pad
+        }
+      } else {
+        foreach root $roots {
+          insert_pads $root 1
+        }
+      }
+      set trimmed [dict get [flop_arrivals] $port all]
+      puts [format "Flops of %s at %.1f ps with one delay buffer %s, the blocks' at %.1f ps" $port $trimmed \
+        [expr {$mean > $latest ? "fewer" : "more"}] $latest]
+      if {abs($trimmed - $latest) >= abs($mean - $latest)} {
+        # Undo the last step
+        if {$mean > $latest} {
+          foreach root $roots {
+            insert_pads $root 1
+          }
+        } else {
+          foreach root $roots {
+            remove_buffer [net_driver [$root getNet]]
+          }
+        }
+        break
+      }
+      set mean $trimmed
+    }
+    puts [format "Mean clock arrival at SS of all the %s flops: %.1f ps, the blocks' registers at %.1f ps" \
+      $port [dict get [flop_arrivals] $port all] $latest]
+  }
+}
 
 # Report where the macros' clocks arrive
 estimate_parasitics -placement

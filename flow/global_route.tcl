@@ -53,11 +53,7 @@ foreach report [list $results/congestion.rpt $results/congestion_repair.rpt] {
     error "global routing left overflow, see $report"
   }
 }
-# The top's limit is wider for now. Its first global route left -184 ps at
-# the output FIFO's clock gate, whose enable follows m_axis_tready with 55%
-# of the period taken outside, against a gate clocked 430 ps before the flops.
-# That needs an RTL change, so the first pass routes it and lists the miss.
-set setup_limit_ps [dict get {bwe_slice -30 indigirka_bwe -250} $level]
+set setup_limit_ps -30
 if {[sta::worst_slack_cmd max] * 1e12 < $setup_limit_ps} {
   error "setup misses by more than [expr {-$setup_limit_ps}] ps after global routing"
 }

@@ -10,6 +10,11 @@ repair_tie_fanout -separation 1 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1
 repair_tie_fanout -separation 1 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
 estimate_parasitics -placement
 
+# Put a buffer between each port and its logic where the level asks for it
+if {[info exists buffer_level_ports] && $buffer_level_ports} {
+  buffer_ports -inputs -outputs -buffer_cell [lindex $buffer_cell 0]
+}
+
 # Buffer the scan enable and other long nets, then fix slew, capacitance and fanout
 repair_design
 estimate_parasitics -placement

@@ -20,6 +20,8 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design_top.lef
   write_verilog $views/$design_top.v
   file copy -force $results/final.spef $views/$design_top.spef
+  # The copy keeps the source's date: date it now, so that make sees it as written
+  file mtime $views/$design_top.spef [clock seconds]
   write_sdc -no_timestamp $views/$design_top.sdc
   puts "Wrote $views/$design_top.lef, .v, .spef and .sdc"
 }

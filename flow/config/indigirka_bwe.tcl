@@ -3,10 +3,11 @@
 set design_top indigirka_bwe
 set blackbox_modules {bwe_slice}
 set slice_dir [expr {[info exists ::env(SLICE_DIR)] ? $::env(SLICE_DIR) : "build/bwe_slice"}]
-set block_lefs [list $slice_dir/bwe_slice.lef]
+# The slice's hand-off views, written from its routed and extracted database
+set block_lefs [list $slice_dir/views/bwe_slice.lef]
 proc block_libs {corner} {
   global slice_dir
-  return [list $slice_dir/bwe_slice_$corner.lib]
+  return [list $slice_dir/views/bwe_slice_$corner.lib]
 }
 
 # clocks
@@ -45,9 +46,16 @@ set scan_clocks {core_clk reg_clk}
 set scan_chains 16
 set scan_band_um 10
 
-# placement
+# placement, with a buffer at each port, which the integration rules ask for
 set place_density 0.60
+set buffer_level_ports 1
 
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+
+# clock tree: registers east of the slices' west edge join the built tree in
+# clusters; the builder's delay chains stay, to balance the gated branches
+set cts_far_of_master bwe_slice
+set cts_cut_delay_chains 0
+set cts_balance_blocks 1
