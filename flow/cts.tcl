@@ -604,6 +604,99 @@ if {[llength $block_pins] > 0} {
   }
 }
 
+# Even out the register tree (the top's even_out_ps below). Each ungated leaf buffer, and
+# each clock gate, whose flops are clocked more than the tolerance ahead of
+# the mean of all the port's flops gets delay buffers of about 25 ps ahead of
+# it. Early flops were the larger tail: at SS the 5th percentile stood 29 ps
+# before the median, the 95th 49 ps after it, and hold repair put buffers on
+# the paths from the early leaves. Moving late leaves to earlier taps within
+# 40 or 80 um loaded those taps and spread the flops further, so late ones
+# stay. Returns the number of leaves and gates delayed.
+proc even_out_tree {port tolerance} {
+  estimate_parasitics -placement
+  set groups {}
+  set all {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set root [clock_root $iterm]
+    if {[llength $root] != 2 || [lindex $root 0] ne $port} {
+      continue
+    }
+    # the element to delay: the nearest clock gate above a gated flop, else the flop's driver
+    set element [net_driver [$iterm getNet]]
+    if {$element eq ""} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {[lindex $root 1] && $net ne "NULL"} {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set element $driver
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    dict lappend groups $element $arrival
+    lappend all $arrival
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set delayed 0
+  dict for {element arrivals} $groups {
+    set deviation [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+    if {$deviation >= -$tolerance} {
+      continue
+    }
+    set input_name [expr {[string match ICG* [[$element getMaster] getName]] ? "CLK" : "A"}]
+    set count [expr {max(1, round(-$deviation / 25.0))}]
+    insert_pads [$element findITerm $input_name] $count
+    incr delayed
+  }
+  puts [format "Delayed %d of %d leaf buffers and clock gates of %s, whose flops' mean was %.1f ps" \
+    $delayed [dict size $groups] $port $mean]
+  return $delayed
+}
+
+# Return the 5th, 50th and 95th percentile of a port's flop arrivals at SS
+proc arrival_spread {port} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set root [clock_root $iterm]
+    if {[llength $root] == 2 && [lindex $root 0] eq $port} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set count [llength $arrivals]
+  return [list [lindex $arrivals [expr {$count / 20}]] [lindex $arrivals [expr {$count / 2}]] \
+    [lindex $arrivals [expr {$count * 19 / 20}]]]
+}
+
+# The top delays leaves and gates whose flops run 15 ps or more ahead
+set even_out_ps [dict get {bwe_slice {} indigirka_bwe 15} $level]
+if {$even_out_ps ne ""} {
+  foreach port $clock_ports {
+    for {set pass 0} {$pass < 2} {incr pass} {
+      puts [format "Flops of %s at SS, 5th, 50th and 95th percentile: %.1f %.1f %.1f ps" $port {*}[arrival_spread $port]]
+      if {[even_out_tree $port $even_out_ps] == 0} {
+        break
+      }
+    }
+    puts [format "Flops of %s at SS, 5th, 50th and 95th percentile: %.1f %.1f %.1f ps" $port {*}[arrival_spread $port]]
+  }
+}
+
 # Report where the macros' clocks arrive
 estimate_parasitics -placement
 foreach entry $macro_clock_pins {

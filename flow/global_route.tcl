@@ -48,10 +48,10 @@ check_antennas -report_file $results/antenna.rpt
 estimate_parasitics -global_routing
 report_stage_timing global_route_repair
 report_level_figures global_route
-foreach report [list $results/congestion.rpt $results/congestion_repair.rpt] {
-  if {[file exists $report] && [file size $report] > 0} {
-    error "global routing left overflow, see $report"
-  }
+# The first route guides repair only, so the route after repair is judged
+set report $results/congestion_repair.rpt
+if {[file exists $report] && [file size $report] > 0} {
+  error "global routing left overflow, see $report"
 }
 set setup_limit_ps -30
 if {[sta::worst_slack_cmd max] * 1e12 < $setup_limit_ps} {
