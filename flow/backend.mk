@@ -6,9 +6,9 @@ $(call stamp_rule,$(1),finish,flow/finish.tcl $(SESSION_FILES) flow/config/$(1).
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/finish.inputs
 	$(call run_stage,$(1),finish,$(OPENROAD) flow/finish.tcl)
 
-$(call stamp_rule,$(1),gds,flow/gds.tcl flow/gds.py $(PLATFORM_FILES) flow/config/$(1).tcl $(BUILD)/$(1)/final.def $(foreach lef,$(filter %.lef,$($(1)_BLOCK_VIEWS)),$(dir $(lef))final.gds))
+$(call stamp_rule,$(1),gds,flow/gds.tcl flow/gds.py $(PLATFORM_FILES) flow/config/$(1).tcl $(BUILD)/$(1)/final.def $($(1)_BLOCK_GDS))
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.inputs
-	$(call run_stage,$(1),gds,tclsh flow/gds.tcl)
+	$(call run_stage,$(1),gds,env BLOCK_GDS="$($(1)_BLOCK_GDS)" tclsh flow/gds.tcl)
 
 $(call stamp_rule,$(1),views,flow/views.tcl $(SESSION_FILES) flow/config/$(1).tcl $(or $($(1)_VIEW_SDC),$($(1)_SDC_FILES)) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef)
 $(foreach corner,$($(1)_VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(foreach view,lef v spef sdc,$(BUILD)/$(1)/views/$(1).$(view)) &: $(BUILD)/$(1)/views.inputs

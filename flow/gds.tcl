@@ -9,10 +9,16 @@ set cell_gds {}
 foreach vt $vt_list {
   lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
-set block_gds {}
 foreach lef $block_lefs {
   lappend lefs [file normalize $lef]
-  lappend block_gds [file normalize [file join [file dirname $lef] final.gds]]
+}
+# The hardened blocks' streams, which make names in BLOCK_GDS
+set block_gds {}
+foreach gds [expr {[info exists ::env(BLOCK_GDS)] ? $::env(BLOCK_GDS) : {}}] {
+  lappend block_gds [file normalize $gds]
+}
+if {[llength $block_gds] != [llength $block_lefs]} {
+  error "the level has [llength $block_lefs] block views but [llength $block_gds] block streams"
 }
 
 # Stream the final DEF. The fakeram and fakeregfile macros ship no layout, so

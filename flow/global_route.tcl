@@ -13,9 +13,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # M5, and the detailed router's first pass left 26,461 violations, 16,000 of
 # them on M2 and 6,300 on M3, after 56 minutes on four threads. The lower
 # layers are therefore held back more, so that wires climb to M4 to M6.
+# The top used 15 to 26% of M4 to M7, but its west-edge pins and the input
+# registers' hold buffers beside them left 4 overflows on M4 and M6 after 50
+# extra iterations, so the top holds back less of those layers.
 set layer_adjustments [dict get {
   bwe_slice {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.2}
-  indigirka_bwe {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+  indigirka_bwe {M2 0.5 M3 0.4 M4 0.1 M5 0.1 M6 0.05 M7 0.05}
 } $level]
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -185,3 +185,110 @@ Three checks miss and stand in ``signoff/pending``::
 
 The drc check ran its deck on 58 of the die's 288 windows, as it draws them,
 and judged no marker. The figures of the run are in ``signoff.csv``.
+
+The top's second clock tree
+===========================
+
+The top's flops sit in the west strip, beside the staging macros, but 240
+registers stand east of the slices' west edge: lockup latches at the slice
+crossings, the BIST controller's request and done flops and one lane of
+the merge tree's receive registers, in the channels. With them in, the tree
+builder's bounding box spanned the die, its branch points fell over the
+slices, and the detours reached the strip again through long wires::
+
+    clkbuf_6_14__f_core_clk_regs/Y   (BUFx12f)    31.0 ps
+    wire7460/Y                       (BUFx16f)    69.2 ps   42.9 fF
+    clkbuf_leaf_119_core_clk_regs/Y  (BUFx8)     124.5 ps
+
+The strip's flops were clocked between 512 and 707 ps at SS. A tap at the
+tree's root could not clock the farthest slice early enough either: its
+clock pin lies on its south edge, about 600 um from the port.
+
+``flow/cts.tcl`` now does four things that the level's settings turn on
+(``cts_far_of_master``, ``cts_cut_delay_chains``, ``cts_balance_blocks``
+in ``flow/config/indigirka_bwe.tcl``):
+
+* It takes the registers east of the slices' west edge off the tree before
+  the build, and hangs them afterwards in clusters of up to 16 within
+  20 um, each on a buffer driven from the tap that best matches the flops'
+  mean arrival.
+* It keeps the tree builder's delay chains, which balance the gated
+  branches; the slice cuts them.
+* It gives each slice a trunk of its own from the clock port, buffered
+  along its length. One shared trunk clocked the farthest slice's registers
+  at 442 ps plus its insertion, and a delay buffer on one branch moved the
+  others.
+* It brings the nearer slices to the farthest with delay buffers ahead of
+  their trunks, and the top's flops to the slices with delay buffers ahead
+  of the register tree's root, adding or removing one at a time until the
+  mean of all the flops is nearest the slices.
+
+The top reads the slice's hand-off views, written from the routed and
+extracted slice. Their clock insertion at SS is 162.7 to 288.1 ps, about
+25 ps shorter than the clock-tree view's that the first pass used.
+
+``make top-cts`` then logged::
+
+    Clock of u_slice0's registers at 690.3 ps, the latest block's at 686.3 ps
+    Clock of u_slice1's registers at 682.8 ps, the latest block's at 686.3 ps
+    Clock of u_slice2's registers at 686.9 ps, the latest block's at 686.3 ps
+    Delayed the core_clk register tree by 10 buffers of 29.1 ps: its flops at 664.7 ps, the blocks' at 686.3 ps
+    Mean clock arrival at SS of all the core_clk flops: 672.7 ps, the blocks' registers at 678.3 ps
+
+The first run of this tree, after repair and legalisation, clocked the
+top's own flops between 639 and 718 ps at SS (5th to 95th percentile,
+placement parasitics). The gated entry registers of the output FIFO
+(4,609 flops, median 645 ps) ran about 50 ps ahead of the ungated ones, and
+the input registers of ``s1_axis`` about 40 ps behind. The stage closed to
+-3.4 ps of setup and 7.5 ps of hold with 9,201 hold buffers, 905 of them in
+20 by 17 um beside the ``s1_axis`` pins. Global routing then left 4
+overflows there (M4 and M6, capacity 14, usage 18) after its 50 extra
+iterations, and read -1,019 ps on the slice readout wires to the output
+FIFO before repair; it was stopped.
+
+The stage now also delays each leaf buffer or clock gate whose flops run
+15 ps or more ahead of the mean, with buffers of about 25 ps, in two
+passes::
+
+    Flops of core_clk at SS, 5th, 50th and 95th percentile: 633.7 670.4 727.6 ps
+    Delayed 21 of 508 leaf buffers and clock gates of core_clk, whose flops' mean was 672.7 ps
+    Delayed 25 of 508 leaf buffers and clock gates of core_clk, whose flops' mean was 682.6 ps
+    Flops of core_clk at SS, 5th, 50th and 95th percentile: 670.1 686.0 727.6 ps
+
+Moving late leaves to earlier taps within 40 or 80 um was tried on the
+first run's database and spread the flops further (95th percentile from
+718 to 747 ps), since each move loaded its new tap; late leaves stay.
+
+After repair and legalisation (``make top-cts``, SS, placement parasitics)
+the top's flops are clocked between 668 and 718 ps (5th to 95th
+percentile, median 697 ps), and the slices' registers at 681, 681, 719 and
+702 ps (clock pin plus the view's insertion). Setup closed to 0.0 ps and
+hold to 8.0 ps with 10,765 hold buffers (82.4% of the L's placeable area
+used, macros included). Most hold buffers sit on scan shift paths: in the
+first run, 4,493 of the hold-buffer chains ended on a scan input. The chains
+are stitched in placement order before the tree, so a shift hop often
+crosses between leaves whose clocks differ by more than a flop's
+clock-to-output at FF. Chains ordered by clock leaf after the tree would
+need far fewer; that is open.
+
+The output FIFO's clock gate
+----------------------------
+
+The first tree of this pass missed setup by 206.1 ps at the output
+register's clock gate, whose enable follows ``m_axis_tready``::
+
+    Startpoint: m_axis_tready (input port clocked by core_clk)
+    Endpoint: u_output_stage.u_output_gate.u_gate
+                          685.3  685.3   clock network delay (propagated)
+                          439.6 1615.6   clock network delay (propagated)
+                                -206.1   slack (VIOLATED)
+
+The gate stands in front of 273 flops spread over 43 by 93 um, so the tree
+builder clocks it 246 ps ahead of them, and the port's budget leaves 45% of
+the period inside. The output register now loads by enable on the ungated
+clock (``rtl/bwe_output_stage.sv``). The top's bench and coverage pass on
+the change (``signoff run signoff/indigirka_bwe.toml --only
+lock,design,bench,coverage``), and its mutants catch 27 of 30 and 18 of 20
+control mutants (``make mutants``), with the same three survivors as
+before. Before repair, the worst path from ``m_axis_tready`` then missed by
+63.5 ps, into ``u_output_stage.last_q_reg``, and repair closed it.

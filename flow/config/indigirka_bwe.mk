@@ -5,3 +5,4 @@ indigirka_bwe_SDC_FILES := constraints/indigirka_bwe/flow.sdc constraints/indigi
 indigirka_bwe_BLOCK_VIEWS := build/bwe_slice/views/bwe_slice.lef build/bwe_slice/views/bwe_slice_SS.lib build/bwe_slice/views/bwe_slice_FF.lib
 indigirka_bwe_FUNC_SDC_FILES := constraints/indigirka_bwe/func.sdc constraints/indigirka_bwe/drivers.sdc constraints/indigirka_bwe/interfaces.sdc constraints/indigirka_bwe/scan.sdc
 indigirka_bwe_VIEW_CORNERS := SS FF
+indigirka_bwe_BLOCK_GDS := build/bwe_slice/final.gds

@@ -61,7 +61,7 @@ floorplan in `tests/cases/`.
 |---|---|
 | `make ci` | the checks above and the four-state reset run (`scripts/fourstate.sh`, with its damaged case) |
 | `make mutants` | the top's mutant run, left out of CI because Yosys's read of the flattened top once stopped and once stalled for over an hour (27 of 30 caught, 26 needed) |
-| `make all` | both levels synthesized, floorplanned, with power grid, placed, with scan chains, the slice's clock tree, pictures and timing reports |
+| `make all` | both levels synthesized, floorplanned, with power grid, placed, with scan chains, the slice's clock tree, pictures and timing reports; the top is placed against the slice's hand-off views, so this first routes the slice |
 | `make slice-route`, `make top-route` | one level through clock tree, global routing and detailed routing |
 | `make slice-gds slice-views` | the slice filled, extracted and streamed, and its hand-off views in `build/bwe_slice/views/` (LEF, Liberty at SS, TT and FF, each written in its own session, netlist, SPEF, SDC) |
 | `make signoff` | both levels rebuilt to GDS and views, the complete `signoff` run of the slice and then the top, and the own checks below; it takes hours |
