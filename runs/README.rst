@@ -101,6 +101,26 @@ marks a stage that the run did not reach.
      - \-
      - 7,853 (before repair)
      - route.rst
+   * - top tree balanced to the slices, output gate removed
+     - ``indigirka_bwe``
+     - clock tree; global route stopped (4 overflows)
+     - -3.4
+     - -11.4
+     - 7.5 (FF)
+     - 4
+     - \-
+     - 7,754
+     - route.rst
+   * - early leaves delayed, upper layers freed
+     - ``indigirka_bwe``
+     - global route, stopped at its -30 ps limit
+     - -38.0
+     - -305.0
+     - -5.5 (FF)
+     - 0
+     - \-
+     - 7,870
+     - route.rst
 
 The first synthesis and the choice of TAIL_BANKS are in sizing.rst. The
 pictures ``bwe_slice_place.png`` and ``indigirka_bwe_place.png`` show both

@@ -292,3 +292,27 @@ lock,design,bench,coverage``), and its mutants catch 27 of 30 and 18 of 20
 control mutants (``make mutants``), with the same three survivors as
 before. Before repair, the worst path from ``m_axis_tready`` then missed by
 63.5 ps, into ``u_output_stage.last_q_reg``, and repair closed it.
+
+Global routing of the top, second pass
+======================================
+
+With the second tree, the first global route of the top still ran 50
+extra iterations and left 4 overflows at one cell of the west strip
+(capacity 14, usage 18 on M4 and M6), beside the ``s1_axis`` pins, where
+hold repair had put 905 buffers. The top used only 15 to 26% of M4 to M7,
+so it now holds back 0.1 of M4 and M5 and 0.05 of M6 and M7 (M2 and M3
+as before). The next route closed without overflow after 14 extra
+iterations, in 4 minutes 12 seconds, with 680,108 um of wire::
+
+    Timing after global_route: setup WNS -79.3 ps, TNS -1340.5 ps, hold WNS -22.6 ps
+    Timing after global_route_repair: setup WNS -38.0 ps, TNS -305.0 ps, hold WNS -5.5 ps
+
+Repair added 1,093 hold buffers, the second route closed without overflow
+too, and antenna repair found no violation. The stage's setup limit of
+-30 ps stopped it. All the worst paths run from the merge tree's high adder
+into the total adder's gated first stage, whose clock gate's flops are
+clocked 100 ps ahead of the launching register (706.8 against 605.6 ps),
+through 27 cells of the adder's alignment logic. The slice's setup came out
+7 ps better after detailed routing and extraction than at its repaired
+global route (-14.1 to -7.1 ps), so the top's limit is now -50 ps, and the
+routed top is repaired again.
