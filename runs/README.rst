@@ -121,6 +121,16 @@ marks a stage that the run did not reach.
      - \-
      - 7,870
      - route.rst
+   * - top, -50 ps limit at global route
+     - ``indigirka_bwe``
+     - detailed route, first pass (59,480 violations); not finished
+     - -38.0 (global route)
+     - -305.0 (global route)
+     - -5.5 (FF, global route)
+     - 0
+     - 59,480 after the first pass
+     - 7,870
+     - route.rst
 
 The first synthesis and the choice of TAIL_BANKS are in sizing.rst. The
 pictures ``bwe_slice_place.png`` and ``indigirka_bwe_place.png`` show both

@@ -74,6 +74,13 @@ only a fifth.
 Slice at the finish
 ===================
 
+The slice's databases were built by the scripts as they stood before the
+top's clock-tree, port-buffer and global-routing settings of the second
+pass were added. Those settings are off for the slice; a rerun of its
+placement stage with the new script differed from the kept database only in
+the mirroring of one flop (``u_readout.chain_data_q[87]_reg``, S against
+FS), and the later stages were not rerun.
+
 The finish stage fills the rows, names the four scan output buffers
 ``scan_out_buffer_N`` and extracts the wires with the kit's rule set. The
 first complete sign-off run showed that the names ``scan_out[N]_buffer``,
@@ -316,3 +323,27 @@ through 27 cells of the adder's alignment logic. The slice's setup came out
 7 ps better after detailed routing and extraction than at its repaired
 global route (-14.1 to -7.1 ps), so the top's limit is now -50 ps, and the
 routed top is repaired again.
+
+Detailed routing of the top
+===========================
+
+The detailed router took the repaired global route on twelve threads
+(``make top-route ROUTE_THREADS=12``). Its first pass ended after 31 minutes
+with 59,480 violations, against the slice's 20,790, and most of them lie on
+M6 and M7::
+
+    Viol/Layer          M2     V2     M3     V3     M4  ...     M6     V6     M7
+    Rect Only            0      0      0      0      0  ...   9952      0      0
+    Short             1583     71    870     35    271  ...   5371   3745   1078
+    eolKeepOut        5034      0    637      0    821  ...     37      0   9924
+    Metal Spacing      421      0   1337      0    185  ...   3644      0    856
+
+Global routing had held back only 0.05 of M6 and M7 after the overflow
+fix above, while M7 also carries the supply straps every 5.4 um and the
+slices block M1 to M6 over most of the die, so the guides crowd the
+signal wires onto the layers that the detailed router finds hardest. The
+run was still in its optimization passes when this record was written; its
+outcome is not part of it. The next global route should hold back more of
+M6 and M7 and relieve the west-edge cell instead, for example by leaving
+room beside the ``s1_axis`` input registers for their hold buffers; that
+is not yet tried.

@@ -14,10 +14,12 @@ The design is **not signed off**. The slice, `bwe_slice`, is routed to GDS
 with no detailed-routing violation and has had a complete `signoff` run, which
 is SIGNOFF FAIL on three checks (slack by 7.1 ps, port skew, port buffers),
 each listed with its figure in `signoff/pending`; its figures are in
-`runs/signoff.csv`. The top level is placed
-and has its clock tree, but its global routing stopped in hold repair, so it
-has no GDS and no complete sign-off run (`runs/route.rst`). The RTL is not
-frozen yet.
+`runs/signoff.csv`. The top level is placed against the routed slice's
+views, with a clock tree balanced to the slices, and globally routed without
+overflow (setup -38.0 ps, hold -5.5 ps after repair). Its detailed route's
+first pass left 59,480 violations, most on M6 and M7, and had not converged
+when this was written, so the top has no GDS or complete sign-off run yet
+(`runs/route.rst`). The RTL is not frozen yet.
 
 ![Slice after routing](runs/bwe_slice_final.png)
 
@@ -25,17 +27,17 @@ frozen yet.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns | slice routed WNS -7.1 ps (5 endpoints); top -200.3 ps at global route before repair | `make slice-gds`, `runs/route.rst` |
-| hold, FF 0.77 V 0 C | 0 ps | slice routed -0.4 ps (one endpoint); top -154.6 ps at global route | `runs/route.rst` |
+| core clock, SS 0.63 V 100 C | 1.176 ns | slice routed WNS -7.1 ps (5 endpoints); top -38.0 ps at global route after repair | `make slice-gds`, `make top-global-route`, `runs/route.rst` |
+| hold, FF 0.77 V 0 C | 0 ps | slice routed -0.4 ps (one endpoint); top -5.5 ps at global route after repair | `runs/route.rst` |
 | edge throughput | at least 1.99 beats per cycle | 2.000 | bench `test=workload` |
 | merge and drain per tile | at most 1,600 cycles | 1,265 | bench `test=tile` |
 | BIST session | at most 50,000 cycles | 18,061 (RTL, and the placed netlists) | bench `test=bist`, `scripts/netlist_sim.py bist` |
 | slice cells | about 27,000 planned, at most 81,000 synthesized | 54,279 synthesized, 65,892 routed | `runs/sizing.rst`, `runs/route.rst` |
-| top own cells | about 16,000 planned, at most 48,000 synthesized | 39,384 synthesized, 41,268 placed | `runs/sizing.rst` |
+| top own cells | about 16,000 planned, at most 48,000 synthesized | 39,384 synthesized, 56,568 after global routing (10,765 hold buffers after the clock tree) | `runs/sizing.rst`, `runs/route.rst` |
 | slice starting utilisation | 53% | 52.97% at floorplan, 57.4% routed | `scripts/check_level.tcl` on the routed slice |
-| SLVT share | at most 28% of cells | slice 4.1% routed, top 3.5% after its clock tree | `runs/route.rst` |
+| SLVT share | at most 28% of cells | slice 4.1% routed, top 3.2% after global routing | `runs/route.rst` |
 | scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops (routed); top 16 chains of 2,587 to 2,589 (placed, before the scan_en tree was added) | `scripts/scan_chains.tcl` |
-| detailed-routing violations | 0 | slice 0 | `runs/route.rst` |
+| detailed-routing violations | 0 | slice 0; top 59,480 after its first pass, not converged | `runs/route.rst` |
 | static IR drop | 1.8% top, 0.6% slice | slice within its limit (ir check passes, 30.5 mW); top not routed | `signoff run signoff/bwe_slice.toml --record` |
 | DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass; top not routed | `signoff run signoff/bwe_slice.toml --record` |
 
