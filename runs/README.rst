@@ -123,12 +123,12 @@ marks a stage that the run did not reach.
      - route.rst
    * - top, -50 ps limit at global route
      - ``indigirka_bwe``
-     - detailed route, first pass (59,480 violations); not finished
+     - detailed route, stopped after the first optimization pass
      - -38.0 (global route)
      - -305.0 (global route)
      - -5.5 (FF, global route)
      - 0
-     - 59,480 after the first pass
+     - 37,348 (most on M6, V6 and M7)
      - 7,870
      - route.rst
 

@@ -340,10 +340,26 @@ M6 and M7::
 
 Global routing had held back only 0.05 of M6 and M7 after the overflow
 fix above, while M7 also carries the supply straps every 5.4 um and the
-slices block M1 to M6 over most of the die, so the guides crowd the
-signal wires onto the layers that the detailed router finds hardest. The
-run was still in its optimization passes when this record was written; its
-outcome is not part of it. The next global route should hold back more of
-M6 and M7 and relieve the west-edge cell instead, for example by leaving
-room beside the ``s1_axis`` input registers for their hold buffers; that
-is not yet tried.
+slices block M1 to M6 over most of the die.
+
+The first optimization pass, after 39 more minutes, cleared the lower
+layers but not M6 and M7::
+
+    [INFO DRT-0199]   Number of violations = 37348.
+    Viol/Layer          M2     V2     M3  ...     M6     V6     M7
+    Rect Only            0      0      0  ...   7268      0      0
+    Short               98      3    245  ...   5864   3705   1656
+    eolKeepOut         960      0    134  ...     27      0  10581
+    Metal Spacing       44      0    600  ...   2319      0    723
+
+The run was stopped there, since M6 and M7 were not converging. Every
+signal pin of the slice's east and west edges is on M6 (720 on each edge,
+0.4 by 0.032 um, about 0.22 um apart), so each slice-to-slice and
+slice-to-strip connection crosses a 10.8 um channel on M6. The top's grid
+(``flow/pdn_indigirka_bwe.tcl``) joins the M2 rails to the M7 straps with
+``add_pdn_connect -layers {M2 M7}`` everywhere, channels included, so each
+channel row under a strap carries a via stack with pads on M3 to M6, every
+0.27 um up the channel, in the way of those M6 wires. That is the likely
+cause; the violations' positions were not yet read. The next pass should
+keep the stacks (and the M7 straps) out of the channels that the slices'
+M6 pins face, and hold back more of M6 and M7 in global routing.

@@ -16,10 +16,11 @@ is SIGNOFF FAIL on three checks (slack by 7.1 ps, port skew, port buffers),
 each listed with its figure in `signoff/pending`; its figures are in
 `runs/signoff.csv`. The top level is placed against the routed slice's
 views, with a clock tree balanced to the slices, and globally routed without
-overflow (setup -38.0 ps, hold -5.5 ps after repair). Its detailed route's
-first pass left 59,480 violations, most on M6 and M7, and had not converged
-when this was written, so the top has no GDS or complete sign-off run yet
-(`runs/route.rst`). The RTL is not frozen yet.
+overflow (setup -38.0 ps, hold -5.5 ps after repair). Its detailed route
+was stopped with 37,348 violations after its first optimization pass, most
+on M6 and M7 in the channels that the slices' M6 edge pins face, so the top
+has no GDS or complete sign-off run yet (`runs/route.rst`). The RTL is not
+frozen yet.
 
 ![Slice after routing](runs/bwe_slice_final.png)
 
@@ -37,7 +38,7 @@ when this was written, so the top has no GDS or complete sign-off run yet
 | slice starting utilisation | 53% | 52.97% at floorplan, 57.4% routed | `scripts/check_level.tcl` on the routed slice |
 | SLVT share | at most 28% of cells | slice 4.1% routed, top 3.2% after global routing | `runs/route.rst` |
 | scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops (routed); top 16 chains of 2,587 to 2,589 (placed, before the scan_en tree was added) | `scripts/scan_chains.tcl` |
-| detailed-routing violations | 0 | slice 0; top 59,480 after its first pass, not converged | `runs/route.rst` |
+| detailed-routing violations | 0 | slice 0; top 37,348 after its first optimization pass, stopped | `runs/route.rst` |
 | static IR drop | 1.8% top, 0.6% slice | slice within its limit (ir check passes, 30.5 mW); top not routed | `signoff run signoff/bwe_slice.toml --record` |
 | DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass; top not routed | `signoff run signoff/bwe_slice.toml --record` |
 
