@@ -359,7 +359,10 @@ slice-to-strip connection crosses a 10.8 um channel on M6. The top's grid
 (``flow/pdn_indigirka_bwe.tcl``) joins the M2 rails to the M7 straps with
 ``add_pdn_connect -layers {M2 M7}`` everywhere, channels included, so each
 channel row under a strap carries a via stack with pads on M3 to M6, every
-0.27 um up the channel, in the way of those M6 wires. That is the likely
-cause; the violations' positions were not yet read. The next pass should
+0.27 um up the channel, in the way of those M6 wires. The routed
+database bears this out for the channel between slices 1 and 2 (x from
+228.5 to 239.3 um): its 584 rows cross it, and it holds 3,512 supply vias
+and 583 M6 supply shapes. That is the likely cause; the violations'
+positions were not yet read. The next pass should
 keep the stacks (and the M7 straps) out of the channels that the slices'
 M6 pins face, and hold back more of M6 and M7 in global routing.
