@@ -355,14 +355,20 @@ layers but not M6 and M7::
 The run was stopped there, since M6 and M7 were not converging. Every
 signal pin of the slice's east and west edges is on M6 (720 on each edge,
 0.4 by 0.032 um, about 0.22 um apart), so each slice-to-slice and
-slice-to-strip connection crosses a 10.8 um channel on M6. The top's grid
+slice-to-strip connection meets its pin on M6. The top's grid
 (``flow/pdn_indigirka_bwe.tcl``) joins the M2 rails to the M7 straps with
-``add_pdn_connect -layers {M2 M7}`` everywhere, channels included, so each
-channel row under a strap carries a via stack with pads on M3 to M6, every
-0.27 um up the channel, in the way of those M6 wires. The routed
-database bears this out for the channel between slices 1 and 2 (x from
-228.5 to 239.3 um): its 584 rows cross it, and it holds 3,512 supply vias
-and 583 M6 supply shapes. That is the likely cause; the violations'
-positions were not yet read. The next pass should
-keep the stacks (and the M7 straps) out of the channels that the slices'
-M6 pins face, and hold back more of M6 and M7 in global routing.
+``add_pdn_connect -layers {M2 M7}`` everywhere, channels included: the
+channel between slices 1 and 2 (x from 228.5 to 239.3 um) holds 3,512
+supply vias and 583 M6 supply shapes in the global-routed database.
+
+A second run of the same route in a scratch folder, stopped after the same
+pass, wrote the markers (35,331 in ``route_drc.rpt``). They do not lie in
+the channels: 31,315 lie over the slices, all within 20 um of the east or
+west edge of slices 1, 2 and 3 (11,472, 11,878 and 7,965), none over
+slice 0, and only 648 in the channels between slices. The largest kinds
+are EOL keep-out on M7 (8,585), Rect Only on M6 (6,680), shorts on M6
+(5,858) and cut shorts on V6 (3,705). So the channel stacks are not the
+main cause. The misses sit where the router reaches the slices' M6 edge
+pins from above, beside the top's M7 straps and the slices' own M6
+supply; why slice 0, whose west pins are just as busy, has none is not yet
+understood. That is where the next pass starts.

@@ -18,7 +18,7 @@ each listed with its figure in `signoff/pending`; its figures are in
 views, with a clock tree balanced to the slices, and globally routed without
 overflow (setup -38.0 ps, hold -5.5 ps after repair). Its detailed route
 was stopped with 37,348 violations after its first optimization pass, most
-on M6 and M7 in the channels that the slices' M6 edge pins face, so the top
+on M6 and M7 beside the M6 edge pins of slices 1 to 3, so the top
 has no GDS or complete sign-off run yet (`runs/route.rst`). The RTL is not
 frozen yet.
 
