@@ -33,13 +33,60 @@ set strip_height [expr {2 * $slice_height + $channel_um + $south_strip_um + $nor
 set west_strip_um [snap_up [expr {$own_area / $west_strip_density / $strip_height + $staging_macro_offset_um}] 0.432]
 puts [format "Top cells %.1f um2, west strip %.3f um wide" $own_area $west_strip_um]
 
-# Stack the slices: S1 to S3 in a row on the south strip, S0 above S1
-set south_x [expr {$core_margin_um + $west_strip_um + $channel_um}]
+# Both levels draw their routing tracks from the die's origin with the platform's
+# offsets, and the slice's pins sit on its own tracks. A slice's pins therefore
+# land on the top's tracks when its origin lies a whole number of pitches from
+# the die's origin: in y for pins on horizontal layers, in x for pins on vertical
+# layers and for the placement site. A slice half an M6 pitch off puts each of
+# its 1,440 edge pins between two of the top's tracks (runs/route.rst).
+proc gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+proc lcm {a b} {
+  return [expr {$a / [gcd $a $b] * $b}]
+}
+proc pin_grid {master direction} {
+  set grid 1
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getDirection] eq $direction} {
+          set pitch [expr {$direction eq "HORIZONTAL" ? [$layer getPitchY] : [$layer getPitchX]}]
+          set grid [lcm $grid $pitch]
+        }
+      }
+    }
+  }
+  return $grid
+}
+set site_width 0
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} {
+    set site_width [$site getWidth]
+  }
+}
+set slice_grid_x [expr {[lcm [pin_grid $slice_master VERTICAL] $site_width] / double($dbu)}]
+set slice_grid_y [expr {[pin_grid $slice_master HORIZONTAL] / double($dbu)}]
+puts [format "Slice origins on a grid of %.3f x %.3f um" $slice_grid_x $slice_grid_y]
+
+# Stack the slices: S1 to S3 in a row on the south strip, S0 above S1, each
+# origin on the slice's track grid
+set south_x [snap_up [expr {$core_margin_um + $west_strip_um + $channel_um}] $slice_grid_x]
+set east_step [snap_up [expr {$slice_width + $channel_um}] $slice_grid_x]
 set slice_x [list $south_x $south_x \
-  [expr {$south_x + $slice_width + $channel_um}] \
-  [expr {$south_x + 2 * ($slice_width + $channel_um)}]]
-set slice_y0 [expr {$core_margin_um + $south_strip_um}]
-set slice_y [list [expr {$slice_y0 + $slice_height + $channel_um}] $slice_y0 $slice_y0 $slice_y0]
+  [expr {$south_x + $east_step}] \
+  [expr {$south_x + 2 * $east_step}]]
+set slice_y0 [snap_up [expr {$core_margin_um + $south_strip_um}] $slice_grid_y]
+set slice_y [list [snap_up [expr {$slice_y0 + $slice_height + $channel_um}] $slice_grid_y] \
+  $slice_y0 $slice_y0 $slice_y0]
 
 # Bound the L: the notch starts past S0's tie margin and above S1 to S3's channel
 set die_width [snap_up [expr {[lindex $slice_x 3] + $slice_width + $east_margin_um + $core_margin_um}] 0.432]

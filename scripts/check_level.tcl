@@ -386,4 +386,49 @@ foreach inst $partitions {
   judge "orientation_[$inst getName]" [expr {[$inst getOrient] eq "R0"}] [$inst getOrient] R0 "[$inst getOrient], R0 wanted"
 }
 
+# pins on tracks
+# Every signal pin of a memory or partition must have its centre on one of this
+# level's routing tracks of its layer, across the layer's direction: a pin
+# between two tracks can only be reached by off-track wires, which the router
+# leaves with spacing and short violations.
+puts "Checking macro pins on tracks"
+foreach inst [concat $memories $partitions] {
+  set pins 0
+  set off {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layer NULL
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL"} {
+          set layer [$box getTechLayer]
+        }
+      }
+    }
+    set grid [expr {$layer eq "NULL" ? "NULL" : [$block findTrackGrid $layer]}]
+    incr pins
+    if {$grid eq "NULL"} {
+      lappend off "[$mterm getName] (no track grid)"
+      continue
+    }
+    lassign [corners [$iterm getBBox]] x0 y0 x1 y1
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set centre [expr {($y0 + $y1) / 2}]
+      set tracks [$grid getGridY]
+    } else {
+      set centre [expr {($x0 + $x1) / 2}]
+      set tracks [$grid getGridX]
+    }
+    if {[lsearch -exact -integer -sorted $tracks $centre] < 0} {
+      lappend off [$mterm getName]
+    }
+  }
+  set key "pins_on_tracks_[string map {\\ {}} [$inst getName]]"
+  judge $key [expr {$pins > 0 && [llength $off] == 0}] [llength $off] 0 \
+    "[llength $off] of $pins signal pins off their layer's tracks[expr {[llength $off] ? ", first [lindex $off 0]" : ""}]"
+}
+
 finish

@@ -56,3 +56,12 @@ set y [expr {([$notch yMin] + [$notch yMax]) / 2}]
 set bpin [odb::dbBPin_create $moved_pin]
 odb::dbBox_create $bpin $layer [expr {[$notch xMin] - $length}] $y [$notch xMin] [expr {$y + $width}]
 $bpin setPlacementStatus PLACED
+
+# Move the second slice half an M6 pitch north, which puts its east and west
+# pins between the top's M6 tracks
+set moved [$block findInst u_slice1]
+set pitch [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridPatternY 0] 2]
+lassign [$moved getLocation] x y
+$moved setPlacementStatus PLACED
+$moved setLocation $x [expr {$y + $pitch / 2}]
+puts "Moving u_slice1 half an M6 pitch north"
