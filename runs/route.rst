@@ -372,3 +372,26 @@ main cause. The misses sit where the router reaches the slices' M6 edge
 pins from above, beside the top's M7 straps and the slices' own M6
 supply; why slice 0, whose west pins are just as busy, has none is not yet
 understood. That is where the next pass starts.
+
+Cause: slices 1 to 3 stood off the top's M6 tracks
+---------------------------------------------------
+
+Both levels draw their routing tracks from the die's origin with the
+platform's offsets; M6 runs east-west at a 64 nm pitch from 16 nm. The
+slice's east and west pins lie on its own M6 tracks, 16 nm past a multiple
+of 64 nm from its origin. Slice 0 stood at y = 181.440 um, a whole number
+of pitches, so its pins fell on the top's tracks. Slices 1 to 3 stood at
+y = 12.960 um, 32 nm (half a pitch) off: each of their 1,440 east and west
+pins lay between two of the top's M6 tracks, and the router could reach
+them only by off-track M6 and M7 wires. A script over the global-routed
+database counted, per macro, the signal pins whose centre is off the
+track grid of their layer: 0 for slice 0 and the eight staging memories,
+1,440 for each of slices 1, 2 and 3. That matches the markers above.
+
+The floorplan now puts each slice origin on the lcm of its pin layers'
+pitches and the placement site (0.432 x 0.064 um): slices 1 to 3 at
+y = 12.992 um and slice 0 at 181.504 um (channel 10.832 um), in a die of
+600.048 x 347.760 um. All 6,536 macro and slice pins of the new floorplan
+are on track. The level check (scripts/check_level.tcl) now judges every
+memory and partition pin against its layer's tracks; its damaged top case
+moves slice 1 half a pitch and the check fails it with 1,440 pins off.
