@@ -1,6 +1,6 @@
 # Fill, final database and final timing
 source flow/open.tcl
-read_db $results/route.odb
+read_db $results/eco.odb
 
 # Rename the scan output buffers, whose names hold a bit index before their
 # end. The parasitics reader took scan_out\[0\]_buffer for no instance and left
@@ -75,12 +75,10 @@ foreach corner $corners {
   lappend figures [format "hold_wns_%s_ps %.1f" $corner [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
   lappend figures [format "hold_tns_%s_ps %.1f" $corner [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
 }
-set violations 0
-if {[file exists $results/route_drc.rpt]} {
-  set handle [open $results/route_drc.rpt r]
-  set violations [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
+# The router writes its report even when it is empty; a missing one is an error
+set handle [open $results/eco_drc.rpt r]
+set violations [regexp -all -line {^violation type} [read $handle]]
+close $handle
 lappend figures "router_violations $violations"
 set handle [open $results/final.timing.figures w]
 puts $handle [join $figures "\n"]

@@ -1,0 +1,139 @@
+# Timing ECO on the routed database: extract, time both corners, repair what
+# misses, and route the touched nets again in detail. A level that meets
+# timing after routing passes through unchanged.
+source flow/open.tcl
+read_db $results/route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_wire_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set block [ord::get_db_block]
+
+# Extract the routed wires with the kit's one rule set, for both corners
+define_process_corner -ext_model_index 0 X
+proc extract_routed {name} {
+  global results corners platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $results/$name.spef
+  }
+}
+extract_routed eco_in
+report_stage_timing route
+set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+
+# Each instance's master and place, and each net's pins, to find what the repair touched
+proc snapshot {block} {
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $insts $nets]
+}
+
+# The global route stage's layer adjustments, which the incremental route reads
+set layer_adjustments [dict get {
+  bwe_slice {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.2}
+  indigirka_bwe {M2 0.5 M3 0.4 M4 0.1 M5 0.1 M6 0.05 M7 0.05}
+} $level]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set eco_drc $results/eco_drc.rpt
+if {$setup_before >= 0 && $hold_before >= 0} {
+  puts [format "Routed timing met (setup %.1f ps, hold %.1f ps): no ECO" $setup_before $hold_before]
+  file copy -force $results/route_drc.rpt $eco_drc
+} else {
+  lassign [snapshot $block] insts_before nets_before
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 5
+
+  # Legalise only the new and resized cells: every unchanged cell is locked meanwhile
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $insts_before $name] && [$inst getPlacementStatus] eq "PLACED" \
+        && [lindex [dict get $insts_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Take the wires off every net whose pins changed or whose cells moved or changed
+  lassign [snapshot $block] insts_after nets_after
+  set touched_insts {}
+  dict for {name state} $insts_after {
+    if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state} {
+      lappend touched_insts $name
+    }
+  }
+  # repair_timing already takes the wires off the nets that it changes
+  set rerouted 0
+  set unwired 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getName] in $touched_insts} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unwired
+    }
+  }
+  puts "ECO touched [llength $touched_insts] instances; $rerouted more nets lose their wires, $unwired nets to route"
+  global_route -end_incremental -congestion_report_file $results/congestion_eco.rpt
+
+  # Route the touched nets in detail and fix what the first route left
+  set_thread_count $::env(THREADS)
+  detailed_route \
+    -output_drc $eco_drc \
+    -droute_end_iter 64 \
+    -verbose 1
+  extract_routed eco_out
+}
+
+# Report and keep the routed timing after the ECO
+report_stage_timing eco
+# The router writes its report even when it is empty; a missing one is an error
+set handle [open $eco_drc r]
+set violations [regexp -all -line {^violation type} [read $handle]]
+close $handle
+puts [format "ECO: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, %d router violations" \
+  $setup_before [expr {[sta::worst_slack_cmd max] * 1e12}] \
+  $hold_before [expr {[sta::worst_slack_cmd min] * 1e12}] $violations]
+check_antennas -report_file $results/eco_antenna.rpt
+report_level_figures eco
+save_stage eco
