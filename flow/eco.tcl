@@ -55,9 +55,15 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The router's violations left by the route stage
+set handle [open $results/route_drc.rpt r]
+set route_violations [regexp -all -line {^violation type} [read $handle]]
+close $handle
+
 set eco_drc $results/eco_drc.rpt
-if {$setup_before >= 0 && $hold_before >= 0} {
-  puts [format "Routed timing met (setup %.1f ps, hold %.1f ps): no ECO" $setup_before $hold_before]
+if {$setup_before >= 0 && $hold_before >= 0 && $route_violations == 0} {
+  puts [format "Routed timing met (setup %.1f ps, hold %.1f ps) with no router violation: no ECO" \
+    $setup_before $hold_before]
   file copy -force $results/route_drc.rpt $eco_drc
 } else {
   lassign [snapshot $block] insts_before nets_before
@@ -116,11 +122,12 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   puts "ECO touched [llength $touched_insts] instances; $rerouted more nets lose their wires, $unwired nets to route"
   global_route -end_incremental -congestion_report_file $results/congestion_eco.rpt
 
-  # Route the touched nets in detail and fix what the first route left
+  # Route the touched nets in detail and fix what the first route left, in
+  # the route stage's passes
   set_thread_count $::env(THREADS)
   detailed_route \
     -output_drc $eco_drc \
-    -droute_end_iter 64 \
+    -droute_end_iter [dict get {bwe_slice 64 indigirka_bwe 8} $level] \
     -verbose 1
   extract_routed eco_out
 }
@@ -131,9 +138,9 @@ report_stage_timing eco
 set handle [open $eco_drc r]
 set violations [regexp -all -line {^violation type} [read $handle]]
 close $handle
-puts [format "ECO: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, %d router violations" \
+puts [format "ECO: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, router violations %d -> %d" \
   $setup_before [expr {[sta::worst_slack_cmd max] * 1e12}] \
-  $hold_before [expr {[sta::worst_slack_cmd min] * 1e12}] $violations]
+  $hold_before [expr {[sta::worst_slack_cmd min] * 1e12}] $route_violations $violations]
 check_antennas -report_file $results/eco_antenna.rpt
 report_level_figures eco
 save_stage eco

@@ -6,10 +6,14 @@ read_db $results/global_route.odb
 # count that make gives this stage
 set_thread_count $::env(THREADS)
 
-# Route in detail within the layers of the guides
+# Route in detail within the layers of the guides. The top stops after the
+# router's eight plain passes: its first route on twelve threads came down
+# from 23,932 violations to 46 in those passes (1 h 42 min, 25 GB), and then
+# its first stubborn-tiles pass grew to 49 GB and was killed for memory.
+set route_end_iter [dict get {bwe_slice 64 indigirka_bwe 8} $level]
 detailed_route \
   -output_drc $results/route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter $route_end_iter \
   -verbose 1
 
 # Count the remaining violations and fail on any net left open

@@ -395,3 +395,35 @@ y = 12.992 um and slice 0 at 181.504 um (channel 10.832 um), in a die of
 are on track. The level check (scripts/check_level.tcl) now judges every
 memory and partition pin against its layer's tracks; its damaged top case
 moves slice 1 half a pitch and the check fails it with 1,440 pins off.
+
+Third pass on the top, slices on track
+--------------------------------------
+
+The same scripts from the floorplan on, with only the slice origins moved
+(``make top-route``; THREADS=4 up to global routing, ROUTE_THREADS=12):
+
+* clock tree: flops at 677.1 / 688.7 / 723.9 ps (5th / 50th / 95th
+  percentile) at SS, 7,919 hold buffers, setup -5.7 ps, hold 8.2 ps,
+  55,184 cells, utilisation 81.6%;
+* global route: no overflow after 13 extra iterations, 676,493 um; -63.9 ps
+  setup and -8.3 ps hold before repair, -24.2 ps (TNS -110.4 ps) and +3.6 ps
+  after it, 371 hold buffers, no antenna violation, 55,684 cells. The worst
+  paths run from the merge tree's receive registers into the high adder's
+  first stage.
+
+The detailed router's first pass left 23,932 violations (against 59,480
+with the slices off track), most on M2 and M3, and M6 and M7 now held
+about 1,000 of them. The next passes came down as the slice's had::
+
+    pass          0       1      2     3    4    5    6    7
+    violations    23,932  3,401  2,838 217  58   47   46   46
+    minutes       23.8    34.9   19.6  13.4 5.1  1.5  1.8  1.7
+
+The 46 left were 41 M3 spacing, 2 M3 shorts and 3 M2 end-of-line
+keep-outs. The ninth pass is the router's first stubborn-tiles pass, with
+larger windows; its memory grew from 20.6 to 49 GB in its first third and
+the kernel killed the run, so no database was written. The scratch markers
+of the earlier run put M3 spacing beside the supply via stacks (M2 to M7
+under each M7 strap) in the west strip. The route stage now ends the top's
+route after the eight plain passes and keeps the database, and the ECO
+stage routes again what timing repair touches and what the route left.
