@@ -127,7 +127,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && $route_violations == 0} {
   set_thread_count $::env(THREADS)
   detailed_route \
     -output_drc $eco_drc \
-    -droute_end_iter [dict get {bwe_slice 64 indigirka_bwe 8} $level] \
+    -droute_end_iter [dict get {bwe_slice 64 indigirka_bwe 7} $level] \
     -verbose 1
   extract_routed eco_out
 }

@@ -7,10 +7,11 @@ read_db $results/global_route.odb
 set_thread_count $::env(THREADS)
 
 # Route in detail within the layers of the guides. The top stops after the
-# router's eight plain passes: its first route on twelve threads came down
-# from 23,932 violations to 46 in those passes (1 h 42 min, 25 GB), and then
-# its first stubborn-tiles pass grew to 49 GB and was killed for memory.
-set route_end_iter [dict get {bwe_slice 64 indigirka_bwe 8} $level]
+# router's eight plain passes (0 to 7; the option names the last pass's
+# index): its route on twelve threads came down from 23,932 violations to 46
+# in those passes (1 h 42 min, 25 GB), and the stubborn-tiles pass 8 then
+# grew to 49 GB and was killed for memory, twice.
+set route_end_iter [dict get {bwe_slice 64 indigirka_bwe 7} $level]
 detailed_route \
   -output_drc $results/route_drc.rpt \
   -droute_end_iter $route_end_iter \
