@@ -131,6 +131,16 @@ marks a stage that the run did not reach.
      - 37,348 (most on M6, V6 and M7)
      - 7,870
      - route.rst
+   * - slices on the M6 tracks
+     - ``indigirka_bwe``
+     - detailed route, killed for memory in pass 8 (twice)
+     - -24.2 (global route)
+     - -110.4 (global route)
+     - 3.6 (FF, global route)
+     - 0
+     - 46 after pass 7
+     - 7,803
+     - route.rst
 
 The first synthesis and the choice of TAIL_BANKS are in sizing.rst. The
 pictures ``bwe_slice_place.png`` and ``indigirka_bwe_place.png`` show both

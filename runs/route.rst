@@ -424,6 +424,14 @@ keep-outs. The ninth pass is the router's first stubborn-tiles pass, with
 larger windows; its memory grew from 20.6 to 49 GB in its first third and
 the kernel killed the run, so no database was written. The scratch markers
 of the earlier run put M3 spacing beside the supply via stacks (M2 to M7
-under each M7 strap) in the west strip. The route stage now ends the top's
-route after the eight plain passes and keeps the database, and the ECO
-stage routes again what timing repair touches and what the route left.
+under each M7 strap) in the west strip.
+
+The route stage was then given ``-droute_end_iter 8`` for the top, to keep
+the database after the plain passes. The rerun repeated the same counts
+pass for pass, but the option names the last pass's index, so the router
+ran the stubborn-tiles pass 8 as well, and it was killed for memory again
+at the same point (39.4 GB at 30%, 49 GB at the kill). The top's route now
+ends at pass 7 (``-droute_end_iter 7``). The ECO stage (``flow/eco.tcl``)
+routes again, in the same passes, what timing repair touches and what the
+route left. That rerun had not finished when these records were written,
+so the top still has no routed database, GDS or sign-off run.

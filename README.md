@@ -16,11 +16,12 @@ is SIGNOFF FAIL on three checks (slack by 7.1 ps, port skew, port buffers),
 each listed with its figure in `signoff/pending`; its figures are in
 `runs/signoff.csv`. The top level is placed against the routed slice's
 views, with a clock tree balanced to the slices, and globally routed without
-overflow (setup -38.0 ps, hold -5.5 ps after repair). Its detailed route
-was stopped with 37,348 violations after its first optimization pass, most
-on M6 and M7 beside the M6 edge pins of slices 1 to 3, so the top
-has no GDS or complete sign-off run yet (`runs/route.rst`). The RTL is not
-frozen yet.
+overflow (setup -24.2 ps, hold +3.6 ps after repair). Its detailed route
+comes to 46 violations after the router's eight plain passes, but has not
+yet written a database: the router's next pass ran out of memory, so the
+route stage now stops after pass 7, and a timing ECO stage follows it. The
+top has no GDS or complete sign-off run yet (`runs/route.rst`). The RTL is
+not frozen yet.
 
 ![Slice after routing](runs/bwe_slice_final.png)
 
@@ -28,17 +29,17 @@ frozen yet.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns | slice routed WNS -7.1 ps (5 endpoints); top -38.0 ps at global route after repair | `make slice-gds`, `make top-global-route`, `runs/route.rst` |
-| hold, FF 0.77 V 0 C | 0 ps | slice routed -0.4 ps (one endpoint); top -5.5 ps at global route after repair | `runs/route.rst` |
+| core clock, SS 0.63 V 100 C | 1.176 ns | slice routed WNS -7.1 ps (5 endpoints); top -24.2 ps at global route after repair | `make slice-gds`, `make top-global-route`, `runs/route.rst` |
+| hold, FF 0.77 V 0 C | 0 ps | slice routed -0.4 ps (one endpoint); top +3.6 ps at global route after repair | `runs/route.rst` |
 | edge throughput | at least 1.99 beats per cycle | 2.000 | bench `test=workload` |
 | merge and drain per tile | at most 1,600 cycles | 1,265 | bench `test=tile` |
 | BIST session | at most 50,000 cycles | 18,061 (RTL, and the placed netlists) | bench `test=bist`, `scripts/netlist_sim.py bist` |
 | slice cells | about 27,000 planned, at most 81,000 synthesized | 54,279 synthesized, 65,892 routed | `runs/sizing.rst`, `runs/route.rst` |
-| top own cells | about 16,000 planned, at most 48,000 synthesized | 39,384 synthesized, 56,568 after global routing (10,765 hold buffers after the clock tree) | `runs/sizing.rst`, `runs/route.rst` |
+| top own cells | about 16,000 planned, at most 48,000 synthesized | 39,384 synthesized, 55,684 after global routing (7,919 hold buffers after the clock tree) | `runs/sizing.rst`, `runs/route.rst` |
 | slice starting utilisation | 53% | 52.97% at floorplan, 57.4% routed | `scripts/check_level.tcl` on the routed slice |
 | SLVT share | at most 28% of cells | slice 4.1% routed, top 3.2% after global routing | `runs/route.rst` |
 | scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops (routed); top 16 chains of 2,587 to 2,589 (placed, before the scan_en tree was added) | `scripts/scan_chains.tcl` |
-| detailed-routing violations | 0 | slice 0; top 37,348 after its first optimization pass, stopped | `runs/route.rst` |
+| detailed-routing violations | 0 | slice 0; top 46 after eight passes, no database written (the ninth pass ran out of memory) | `runs/route.rst` |
 | static IR drop | 1.8% top, 0.6% slice | slice within its limit (ir check passes, 30.5 mW); top not routed | `signoff run signoff/bwe_slice.toml --record` |
 | DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass; top not routed | `signoff run signoff/bwe_slice.toml --record` |
 
@@ -66,6 +67,7 @@ floorplan in `tests/cases/`.
 | `make mutants` | the top's mutant run, left out of CI because Yosys's read of the flattened top once stopped and once stalled for over an hour (27 of 30 caught, 26 needed) |
 | `make all` | both levels synthesized, floorplanned, with power grid, placed, with scan chains, the slice's clock tree, pictures and timing reports; the top is placed against the slice's hand-off views, so this first routes the slice |
 | `make slice-route`, `make top-route` | one level through clock tree, global routing and detailed routing |
+| `make slice-eco`, `make top-eco` | the timing ECO on the routed level: extraction, repair where setup or hold misses, and detailed routing of what repair touched and what the route left (`flow/eco.tcl`); finish reads its database |
 | `make slice-gds slice-views` | the slice filled, extracted and streamed, and its hand-off views in `build/bwe_slice/views/` (LEF, Liberty at SS, TT and FF, each written in its own session, netlist, SPEF, SDC) |
 | `make signoff` | both levels rebuilt to GDS and views, the complete `signoff` run of the slice and then the top, and the own checks below; it takes hours |
 | `make checks` | the own checks: `fourstate`, `scan-shift` (after `scan-chains`), `bist-netlist`, `level-checks`, `clock-levels`, `flat-timing`, each with a damaged case that must fail |
