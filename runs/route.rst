@@ -435,3 +435,18 @@ ends at pass 7 (``-droute_end_iter 7``). The ECO stage (``flow/eco.tcl``)
 routes again, in the same passes, what timing repair touches and what the
 route left. That rerun had not finished when these records were written,
 so the top still has no routed database, GDS or sign-off run.
+
+ECO stage, first trial on the slice
+-----------------------------------
+
+``flow/eco.tcl`` was run on a copy of the routed slice in a scratch folder
+(six threads). Its extraction read the same figures as the slice's sign-off
+run: setup -7.1 ps (TNS -17.4 ps, 5 endpoints) and hold -0.4 ps. Repair in
+the incremental global route met both in the timing engine: four Vt swaps
+took setup to +5.9 ps, and 20 hold buffers took hold to +5.1 ps; 24
+instances changed and 50 nets were left to route. The stage's first count
+of rerouted nets read 0, because repair_timing already takes the wires off
+the nets that it changes; the stage now counts the nets left without wires.
+Its detailed route was stopped at 20% of the first pass, at 24 GB, so as
+not to starve the top's route of memory. The slice therefore has no ECO
+result yet, and its recorded figures stay those of its route stage.
