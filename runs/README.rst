@@ -133,7 +133,7 @@ marks a stage that the run did not reach.
      - route.rst
    * - slices on the M6 tracks
      - ``indigirka_bwe``
-     - detailed route, killed for memory in pass 8 (twice)
+     - detailed route to pass 7 (pass 8 killed for memory twice)
      - -24.2 (global route)
      - -110.4 (global route)
      - 3.6 (FF, global route)

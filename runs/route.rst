@@ -433,8 +433,18 @@ ran the stubborn-tiles pass 8 as well, and it was killed for memory again
 at the same point (39.4 GB at 30%, 49 GB at the kill). The top's route now
 ends at pass 7 (``-droute_end_iter 7``). The ECO stage (``flow/eco.tcl``)
 routes again, in the same passes, what timing repair touches and what the
-route left. That rerun had not finished when these records were written,
-so the top still has no routed database, GDS or sign-off run.
+route left.
+
+The rerun ending at pass 7 (``make top-route``, ROUTE_THREADS=12, 6,699 s
+with a CI run beside it) repeated the counts once more and wrote the
+routed database with 46 violations in ``route_drc.rpt``: 41 M3 spacing and
+2 M3 shorts, every one between a signal wire (most of them scan_en leaf
+nets) and VSS, and 3 M2 end-of-line keep-outs. All but two lie in the west
+strip (x from 3.3 to 51.8 um), each about 0.4 to 0.7 um west of a VSS M7
+strap (3.7 um plus multiples of 5.4 um), where the grid's M2-to-M7 via
+stacks land on M3; none lie beside VDD stacks. The ECO stage was started
+on this database; its results were not in when these records were written,
+so the top still has no final database, GDS or sign-off run.
 
 ECO stage, first trial on the slice
 -----------------------------------

@@ -17,9 +17,9 @@ each listed with its figure in `signoff/pending`; its figures are in
 `runs/signoff.csv`. The top level is placed against the routed slice's
 views, with a clock tree balanced to the slices, and globally routed without
 overflow (setup -24.2 ps, hold +3.6 ps after repair). Its detailed route
-comes to 46 violations after the router's eight plain passes, but has not
-yet written a database: the router's next pass ran out of memory, so the
-route stage now stops after pass 7, and a timing ECO stage follows it. The
+comes to 46 violations after the router's eight plain passes (the next
+pass ran out of memory, so the route stage stops after pass 7), and a
+timing ECO stage follows it. The
 top has no GDS or complete sign-off run yet (`runs/route.rst`). The RTL is
 not frozen yet.
 
@@ -39,7 +39,7 @@ not frozen yet.
 | slice starting utilisation | 53% | 52.97% at floorplan, 57.4% routed | `scripts/check_level.tcl` on the routed slice |
 | SLVT share | at most 28% of cells | slice 4.1% routed, top 3.2% after global routing | `runs/route.rst` |
 | scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops (routed); top 16 chains of 2,587 to 2,589 (placed, before the scan_en tree was added) | `scripts/scan_chains.tcl` |
-| detailed-routing violations | 0 | slice 0; top 46 after eight passes, no database written (the ninth pass ran out of memory) | `runs/route.rst` |
+| detailed-routing violations | 0 | slice 0; top 46 after eight passes (the ninth pass ran out of memory), 43 of them M3 against VSS via stacks | `runs/route.rst` |
 | static IR drop | 1.8% top, 0.6% slice | slice within its limit (ir check passes, 30.5 mW); top not routed | `signoff run signoff/bwe_slice.toml --record` |
 | DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass; top not routed | `signoff run signoff/bwe_slice.toml --record` |
 
