@@ -442,9 +442,16 @@ routed database with 46 violations in ``route_drc.rpt``: 41 M3 spacing and
 nets) and VSS, and 3 M2 end-of-line keep-outs. All but two lie in the west
 strip (x from 3.3 to 51.8 um), each about 0.4 to 0.7 um west of a VSS M7
 strap (3.7 um plus multiples of 5.4 um), where the grid's M2-to-M7 via
-stacks land on M3; none lie beside VDD stacks. The ECO stage was started
-on this database; its results were not in when these records were written,
-so the top still has no final database, GDS or sign-off run.
+stacks land on M3; none lie beside VDD stacks.
+
+The ECO stage (``make top-eco``, ROUTE_THREADS=12) extracted the routed top
+and read setup -2.6 ps (TNS -4.6 ps, 2 endpoints) at SS and hold -4.4 ps
+(16 endpoints) at FF, against -24.2 ps and +3.6 ps at global route. Repair
+met both in the timing engine: two cells resized (one up, one Vt swap; the
+worst endpoint was chain8_slice_lockup/D) and 19 hold buffers, leaving hold
+at +5.2 ps; 21 instances changed and 44 nets were left to route. Its
+detailed route had not finished when these records were written, so the
+top still has no final database, GDS or sign-off run.
 
 ECO stage, first trial on the slice
 -----------------------------------

@@ -16,7 +16,8 @@ is SIGNOFF FAIL on three checks (slack by 7.1 ps, port skew, port buffers),
 each listed with its figure in `signoff/pending`; its figures are in
 `runs/signoff.csv`. The top level is placed against the routed slice's
 views, with a clock tree balanced to the slices, and globally routed without
-overflow (setup -24.2 ps, hold +3.6 ps after repair). Its detailed route
+overflow (setup -24.2 ps, hold +3.6 ps after repair); routed and
+extracted, it reads setup -2.6 ps and hold -4.4 ps. Its detailed route
 comes to 46 violations after the router's eight plain passes (the next
 pass ran out of memory, so the route stage stops after pass 7), and a
 timing ECO stage follows it. The
@@ -29,8 +30,8 @@ not frozen yet.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns | slice routed WNS -7.1 ps (5 endpoints); top -24.2 ps at global route after repair | `make slice-gds`, `make top-global-route`, `runs/route.rst` |
-| hold, FF 0.77 V 0 C | 0 ps | slice routed -0.4 ps (one endpoint); top +3.6 ps at global route after repair | `runs/route.rst` |
+| core clock, SS 0.63 V 100 C | 1.176 ns | slice routed WNS -7.1 ps (5 endpoints); top routed and extracted -2.6 ps (2 endpoints), before its ECO | `make slice-gds`, `make top-eco`, `runs/route.rst` |
+| hold, FF 0.77 V 0 C | 0 ps | slice routed -0.4 ps (one endpoint); top routed and extracted -4.4 ps (16 endpoints), before its ECO | `runs/route.rst` |
 | edge throughput | at least 1.99 beats per cycle | 2.000 | bench `test=workload` |
 | merge and drain per tile | at most 1,600 cycles | 1,265 | bench `test=tile` |
 | BIST session | at most 50,000 cycles | 18,061 (RTL, and the placed netlists) | bench `test=bist`, `scripts/netlist_sim.py bist` |
