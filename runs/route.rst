@@ -450,8 +450,12 @@ and read setup -2.6 ps (TNS -4.6 ps, 2 endpoints) at SS and hold -4.4 ps
 met both in the timing engine: two cells resized (one up, one Vt swap; the
 worst endpoint was chain8_slice_lockup/D) and 19 hold buffers, leaving hold
 at +5.2 ps; 21 instances changed and 44 nets were left to route. Its
-detailed route had not finished when these records were written, so the
-top still has no final database, GDS or sign-off run.
+detailed route then counted 801,279 violations at 20% of its first pass
+and 1,286,525 at 50% (10.9 minutes, 28 GB), where the slice's trial had
+counted none at 20%, so it was stopped. The router evidently does not take
+the top's existing wiring as it stands after the incremental global route;
+the cause is open. The top therefore has no final database, GDS or
+sign-off run.
 
 ECO stage, first trial on the slice
 -----------------------------------
