@@ -19,8 +19,10 @@ views, with a clock tree balanced to the slices, and globally routed without
 overflow (setup -24.2 ps, hold +3.6 ps after repair); routed and
 extracted, it reads setup -2.6 ps and hold -4.4 ps. Its detailed route
 comes to 46 violations after the router's eight plain passes (the next
-pass ran out of memory, so the route stage stops after pass 7), and a
-timing ECO stage follows it. The
+pass ran out of memory, so the route stage stops after pass 7). A timing
+ECO stage follows it; on the top its repair met timing in the timing
+engine, but its detailed route counted over a million violations halfway
+through the first pass and was stopped. The
 top has no GDS or complete sign-off run yet (`runs/route.rst`). The RTL is
 not frozen yet.
 
