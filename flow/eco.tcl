@@ -1,30 +1,31 @@
-# Timing ECO on the routed database: extract, time both corners, repair what
-# misses, and route the touched nets again in detail. A level that meets
-# timing after routing passes through unchanged.
+# Timing ECO on the routed database: time both corners on the route's
+# extracted parasitics, repair what misses, and route the touched nets again
+# in detail. A level that meets timing after routing passes through unchanged.
 source flow/open.tcl
 read_db $results/route.odb
+set block [ord::get_db_block]
+
+# Time both corners on the parasitics that the extraction step wrote. They
+# are read before the constraints, which set the port budgets from the
+# clock's mean arrival: read the other way round, that mean came out 3.1 ps
+# early against the finish stage's.
+foreach corner $corners {
+  read_spef -corner $corner $results/route_extracted.spef
+}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_wire_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set block [ord::get_db_block]
-
-# Extract the routed wires with the kit's one rule set, for both corners
-define_process_corner -ext_model_index 0 X
-proc extract_routed {name} {
-  global results corners platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $results/$name.spef
-  foreach corner $corners {
-    read_spef -corner $corner $results/$name.spef
-  }
-}
-extract_routed eco_in
 report_stage_timing route
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+set electrical_before [electrical_misses]
+puts "Slew and capacitance misses after route: $electrical_before"
 
 # Each instance's master and place, and each net's pins, to find what the repair touched
 proc snapshot {block} {
@@ -61,13 +62,20 @@ set route_violations [regexp -all -line {^violation type} [read $handle]]
 close $handle
 
 set eco_drc $results/eco_drc.rpt
-if {$setup_before >= 0 && $hold_before >= 0 && $route_violations == 0} {
-  puts [format "Routed timing met (setup %.1f ps, hold %.1f ps) with no router violation: no ECO" \
+file delete -force $eco_drc
+set repaired 0
+if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0 && $route_violations == 0} {
+  puts [format "Routed timing met (setup %.1f ps, hold %.1f ps) with no slew, capacitance or router violation: no ECO" \
     $setup_before $hold_before]
   file copy -force $results/route_drc.rpt $eco_drc
 } else {
+  set repaired 1
   lassign [snapshot $block] insts_before nets_before
   global_route -start_incremental
+  # Buffer the nets whose routed wires break the slew limit: on the top,
+  # 279 pins of long nets between the slices' west edges, up to 498 ps
+  # against 320 ps, which the global route's estimate had not shown
+  repair_design
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin 5
 
@@ -129,18 +137,30 @@ if {$setup_before >= 0 && $hold_before >= 0 && $route_violations == 0} {
     -output_drc $eco_drc \
     -droute_end_iter [dict get {bwe_slice 64 indigirka_bwe 7} $level] \
     -verbose 1
-  extract_routed eco_out
 }
 
-# Report and keep the routed timing after the ECO
+# Keep the database before the extraction below rewrites its wires
+check_antennas -report_file $results/eco_antenna.rpt
+report_level_figures eco
+save_stage eco
+
+# Extract the changed level and report its routed timing
+if {$repaired} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results/eco_extracted.spef
+  foreach corner $corners {
+    read_spef -corner $corner $results/eco_extracted.spef
+  }
+}
 report_stage_timing eco
 # The router writes its report even when it is empty; a missing one is an error
 set handle [open $eco_drc r]
 set violations [regexp -all -line {^violation type} [read $handle]]
 close $handle
-puts [format "ECO: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, router violations %d -> %d" \
+puts [format "ECO: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, slew and capacitance misses %d -> %d, router violations %d -> %d" \
   $setup_before [expr {[sta::worst_slack_cmd max] * 1e12}] \
-  $hold_before [expr {[sta::worst_slack_cmd min] * 1e12}] $route_violations $violations]
-check_antennas -report_file $results/eco_antenna.rpt
-report_level_figures eco
-save_stage eco
+  $hold_before [expr {[sta::worst_slack_cmd min] * 1e12}] \
+  $electrical_before [electrical_misses] $route_violations $violations]

@@ -457,6 +457,38 @@ the top's existing wiring as it stands after the incremental global route;
 the cause is open. The top therefore has no final database, GDS or
 sign-off run.
 
+Cause: the ECO's extraction rewrote the wires
+---------------------------------------------
+
+Three probes on the routed top (twelve threads, each stopped early) found
+the cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - What ran before the detailed route
+     - Violations at 10% of the first pass
+   * - routed database as written
+     - nothing
+     - 60
+   * - incremental global route alone
+     - ``global_route -start_incremental`` and ``-end_incremental``
+     - not routed; no net's guides changed
+   * - extraction alone
+     - ``extract_parasitics``
+     - 791,623
+
+The extractor rewrites every net's wire when it orders the shapes (all
+57,759 wired nets changed their length and shape counts in the probe) and
+drops the router's patches. The finish stage had already been written to
+save its database before extraction for that reason, but the ECO stage
+extracted first and then routed the rewritten wires. Extraction of a routed
+stage is now a step of its own (``flow/extract.tcl``, run by the ECO rule
+before ``flow/eco.tcl``), which writes only the parasitics. The ECO stage
+reads them, and it saves its database before it extracts again for its own
+report.
+
 ECO stage, first trial on the slice
 -----------------------------------
 
