@@ -503,3 +503,63 @@ the nets that it changes; the stage now counts the nets left without wires.
 Its detailed route was stopped at 20% of the first pass, at 24 GB, so as
 not to starve the top's route of memory. The slice therefore has no ECO
 result yet, and its recorded figures stay those of its route stage.
+
+A first sign-off reading of the routed top
+------------------------------------------
+
+While the ECO was being mended, the routed top (the route stage's database
+with its 46 violations, no ECO) was finished and streamed in a scratch
+folder, and ``signoff`` ran every group but the bench, coverage, mutants,
+gate-level simulation, DRC and LVS on it (two jobs, 78 minutes, stopped
+before clocks, sdc, constrained and exceptions had reported). It decided
+three things.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Reading
+     - What followed
+   * - electrical
+     - 279 pins over the 320 ps slew limit at SS (worst 498 ps), 9 at TT and
+       8 at FF; all on long nets along the slices' west edges, such as
+       dsp_lanes and chain_cmd_vertex (168 um, two loads, an INVx2 driver)
+     - the ECO stage now runs ``repair_design`` on the extracted
+       parasitics before timing repair
+   * - slack
+     - setup -4.6 ps (2 endpoints, m_axis_tready to the output stage's read
+       select), hold -7.1 ps (scan_in[3] to a hub map register), in every
+       mode; the ECO had read -2.0 ps and -4.4 ps on these paths
+     - the ECO stage read its constraints before the parasitics, so the
+       port budgets, which follow the clock's mean arrival, were taken from
+       estimated clock wires (676.9 ps against 680.0 ps); it now reads the
+       parasitics first
+   * - ir
+     - 11.4% on VDD and 24.0% on VSS against 1.8%; 189 mW in all, each
+       slice counted at its own run's 30.46 mW; worst at the input 1
+       staging memories in the west strip, and 30 to 70 mV on VSS even
+       over the slices
+     - open; the M8 and M9 straps are 1.6 um wide at a 50 um pitch for each
+       rail, and sign-off takes 0.4 ohm a square on M7 to M9, so 25 um of
+       one strap alone is about 6 ohm
+   * - crossings
+     - the BIST result crossings from the slices (u_slice*.bist_fail and
+       bist_fail_addr into the TAP's data register) were unlisted, since
+       the entry named them as slice_bist_fail; the test_mode entry matched
+       no crossing, since every mode holds test_mode by case analysis
+     - entries mended in ``signoff/indigirka_bwe.toml``
+   * - equiv, rtl
+     - the slices' scan inputs differ from the synthesised netlist, since
+       the flow stitches them; rtl also found 141 registers of the output
+       stage whose next state differed, all through registers that
+       synthesis had merged or renamed (the slices' reset copies, the
+       command channel's op delay line, the chain command registers)
+     - the slices' scan inputs are listed as rewired under
+       ``[[inserted]]`` and the merged registers under ``[[retimed]]``
+   * - routing
+     - the router's 46 markers again: 41 M3 spacing and 2 M3 shorts
+       against the supply via stacks, 3 M2 end-of-line keep-outs
+     - open
+
+Size, structure, antenna, placement, grid, power, macros, parasitics and
+corners found nothing failing in that reading.

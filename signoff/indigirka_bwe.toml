@@ -135,21 +135,24 @@ reason = "the BIST done level, passed to tck"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_collar.fail*", "slice_bist_fail*"]
+from = ["*u_collar.fail*", "u_slice*.bist_fail", "u_slice*.bist_fail_addr"]
 reason = "the results are static once done is set, and Capture-DR of BIST_STATUS takes them only while the synchronised done flag is high"
 
-# test mode
-[[crossing]]
-scheme = "static"
-from = ["u_control.u_tap.test_mode_q_reg"]
-reason = "test_mode changes only at Update-IR, while the tester keeps the core idle, and every mode holds it by case analysis"
+# test_mode changes only at Update-IR, while the tester keeps the core idle,
+# and every mode holds it by case analysis, so the final netlist has no
+# crossing from it to list
 
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "the flow swaps the flops for scan flops and stitches the chains after placement"
+reason = "the flow swaps the flops for scan flops and stitches the chains after placement, through a lockup latch into each slice's scan inputs"
+
+# names that synthesis does not keep
+[[retimed]]
+registers = ["slice_reset_n_q", "u_command_channel.s0_op_q", "chain_cmd_slice", "chain_cmd_bank", "chain_cmd_word", "chain_cmd_vertex"]
+reason = "synthesis merges registers that always hold one value (the four copies of the slices' reset, the first bits of the command channel's op delay line) and the chain command registers come out under other names, so what they feed is compared over the random runs"
 
 [[allow]]
 what = "latch"
