@@ -1,7 +1,9 @@
 # Final layout stream
 
+import os
 import re
 import sys
+import tempfile
 
 import pya
 
@@ -34,10 +36,22 @@ for path in block_gds.split():
     source = pya.Layout()
     source.read(path)
     name = source.top_cell().name
+
+    # Rename the block's vias, since the level's DEF can make a via of the
+    # same name with other cuts (VIA_VIA45_1_2_58_58 at the top), which the
+    # block would then take instead of its own
+    for cell in source.each_cell():
+        if cell.name.startswith("VIA_"):
+            cell.name = f"{name}_{cell.name}"
+    handle, renamed = tempfile.mkstemp(suffix=".gds")
+    os.close(handle)
+    source.write(renamed)
+
     placeholder = layout.cell(name)
     if placeholder is not None:
         placeholder.name = name + "_abstract"
-    layout.read(path, block_options)
+    layout.read(renamed, block_options)
+    os.remove(renamed)
     block_cell = layout.cell(name)
     if placeholder is not None:
         for instance in list(top_cell.each_inst()):

@@ -563,3 +563,52 @@ three things.
 
 Size, structure, antenna, placement, grid, power, macros, parasitics and
 corners found nothing failing in that reading.
+
+The ECO with slew repair
+------------------------
+
+The mended ECO stage (``make top-eco``, ROUTE_THREADS=12) read the routed
+top at setup -5.1 ps (TNS -7.7 ps) and hold -8.1 ps, the finish stage's
+figures, with 279 slew misses. ``repair_design`` found 233 slew
+violations, resized 110 cells and put 20 buffers into 161 nets; setup repair
+resized one cell and hold repair added 20 buffers. 151 instances changed,
+and 302 nets were left to route.
+
+Its first run was killed by the kernel for memory in the router's third
+pass (29.6 GB), while a sign-off reading ran beside it. The rerun alone
+went as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Minutes
+   * - 0
+     - 2,180
+     - 21.4
+   * - 1
+     - 174
+     - 19.2
+   * - 2
+     - stopped at 80%
+     - 4.5
+
+In its third pass the router stopped with ``[ERROR DRT-1231] Pin
+u_merge_tree.u_add_total.stage1_large[17]_reg/SE does not have access
+point``. That register was not changed, no changed cell lies within 5 um
+of it in its row, and its scan enable net (scan_en_leaf_107_y) kept its
+wires, so the repair cannot be its cause. The ECO stage has no database
+yet; taking the wires off such a net and routing again is the next step.
+
+A via name shared by both levels
+--------------------------------
+
+The first complete sign-off run on the routed top stopped its LVS at
+``bwe_slice is not drawn as in its library``. Both levels' DEFs had made a
+via cell named VIA_VIA45_1_2_58_58, 184 nm tall in the slice and 384 nm in
+the top, and the GDS stage keeps a level's own cell where a block's cell
+has the same name, so the slices took the top's via. The stage now renames
+a block's via cells after the block before it merges them; a comparison of
+the merged stream with the slice's own stream then found all 132 of the
+slice's cells drawn as in the slice.

@@ -144,10 +144,10 @@ reason = "the results are static once done is set, and Capture-DR of BIST_STATUS
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold = { scan_en = 0, "bwe_slice/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the flops for scan flops and stitches the chains after placement, through a lockup latch into each slice's scan inputs"
+reason = "the flow swaps the flops for scan flops and stitches the chains after placement, through a lockup latch into each slice's scan inputs, which a slice ignores while scan_en is low"
 
 # names that synthesis does not keep
 [[retimed]]

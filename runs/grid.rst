@@ -1,0 +1,97 @@
+===========================
+Static drop of the top grid
+===========================
+
+The first sign-off reading of the routed top (``runs/route.rst``) found a
+static drop of 11.4% on VDD and 24.0% on VSS, against the specification's
+1.8% at the measured power. This record is a study of the grid on a copy of
+that layout. Its figures come from a model, not from ``signoff``, and none
+of its candidates is built yet.
+
+The model
+---------
+
+The study took a copy of the routed top's final database, removed every
+signal and supply wire and the bump pins, rebuilt the grid with pdngen, and
+solved each rail with ``analyze_power_grid``. Each instance drew the power
+of the sign-off reading (each slice 30.46 mW, each memory its Liberty power
+plus 2.5 mW, 188.8 mW in all), M7 to M9 were given 0.4 ohm a square, and
+the bump pins were the only sources. On the present grid it reads 11.43%
+on VDD and 23.96% on VSS, the sign-off figures to the last digit, so you
+can take the other candidates' figures as comparable with sign-off's.
+
+Causes
+------
+
+The bumps are the main cause. Both rails' bump pins are centred 25 um into
+each 50 um step, but the M8 straps sit 12.5 um away from them: 4.5 um above
+the top of a VDD pin, and 4.5 um below the bottom of a VSS pin. The solver
+joins a pin's nodes to the grid only through the M8 to M9 vias above it, so
+each VSS bump feeds about 29 um of 1.6 um M9 (about 7.4 ohm, 58 mV at
+8 mA), and each VDD bump about 1 ohm. This is why VSS drops twice as much
+as VDD, although it has 51 bumps against 40.
+
+The rest is the sparse mesh: 1.6 um M8 and M9 straps at a 50 um pitch for
+each rail leave M7 runs of up to 25 um, and over the column of staging
+memories in the west strip VSS has one M7 strap, which carried 10.3 mA.
+
+Candidates
+----------
+
+Each candidate adds one change to the one before it, unless the table says
+otherwise. Drops are in percent of 0.63 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - VDD
+     - VSS
+     - Change
+   * - present grid
+     - 11.43
+     - 23.96
+     - none
+   * - c1
+     - 5.59
+     - 14.30
+     - each bump centred on a crossing of its own rail's M8 and M9 straps, on a 50 um lattice
+   * - c2
+     - 1.80
+     - 2.62
+     - M8 2.0 um wide at 10 um for each rail
+   * - c3
+     - 1.60
+     - 2.41
+     - c2 with M9 2.0 um at 10 um
+   * - c4
+     - 1.66
+     - 2.29
+     - c2 with M7 straps (0.544 um at 2.7 um) over each staging memory, joined to M8
+   * - c5
+     - 1.26
+     - 1.67
+     - c4 with M8 1.5 um at 5 um for each rail
+   * - c6
+     - 1.23
+     - 1.42
+     - c5 with M9 1.5 um at 5 um
+   * - c7
+     - 1.16
+     - 1.43
+     - c5 with M9 2.0 um at 10 um
+   * - c8
+     - 1.24
+     - 1.82
+     - c7 without the staging memories' M7 straps
+   * - c9
+     - 1.25
+     - 1.33
+     - c7 with the VSS bump columns 13 um from the memory column (M9 offset 15 um)
+
+The next grid of the top is c9. Its M8 straps (1.5 um with 1.0 um gaps)
+meet the wide-metal spacing rule with no margin, its M9 straps are at the
+rule's maximum width of 2.0 um, the staging memories' M7 straps take about
+40% of M7's vertical tracks over a column about 12 um wide, and the nearest
+VDD and VSS bumps come about 27 um apart (33.6 um with c7). None of this has
+been routed or checked against the DRC deck yet.
