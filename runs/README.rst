@@ -141,7 +141,29 @@ marks a stage that the run did not reach.
      - 46 after pass 7
      - 7,803
      - route.rst
+   * - ECO with slew repair
+     - ``indigirka_bwe``
+     - ECO detailed route, stopped in pass 2 (DRT-1231)
+     - -5.1 (routed, before repair)
+     - -7.7 (routed, before repair)
+     - -8.1 (FF, routed, before repair)
+     - 0
+     - 174 after pass 1
+     - \-
+     - route.rst
+   * - routed top without its ECO, to GDS
+     - ``indigirka_bwe``
+     - GDS and complete sign-off run (DRC unfinished at this record)
+     - -4.6 (sign-off)
+     - -7.2 (sign-off)
+     - -7.1 (FF, sign-off)
+     - 0
+     - 46
+     - 7,803
+     - route.rst
 
 The first synthesis and the choice of TAIL_BANKS are in sizing.rst. The
+study of the top's grid, on a model, is in grid.rst. The
 pictures ``bwe_slice_place.png`` and ``indigirka_bwe_place.png`` show both
-levels after detailed placement.
+levels after detailed placement, ``bwe_slice_final.png`` the routed slice
+and ``indigirka_bwe_final.png`` the routed top without its ECO.

@@ -612,3 +612,67 @@ has the same name, so the slices took the top's via. The stage now renames
 a block's via cells after the block before it merges them; a comparison of
 the merged stream with the slice's own stream then found all 132 of the
 slice's cells drawn as in the slice.
+
+The routed top to GDS, without its ECO
+--------------------------------------
+
+With the ECO stopped, the route stage's database went through the flow's
+finish and GDS scripts in a scratch folder (``flow/finish.tcl`` reading it
+in place of the ECO's database, then ``flow/gds.tcl``), so that the top has
+a stream and a complete ``signoff`` run. ``make`` does not make this layout,
+since the ECO stage comes between; its picture is
+``indigirka_bwe_final.png``. Finish read setup -5.1 ps (TNS -7.7 ps) at SS
+and hold -8.1 ps at FF with the flow's SDC, and 46 router violations.
+
+The complete run (six jobs, ``--record``) reported as follows while its DRC
+was still drawing windows (68 of 427 after 50 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Result
+   * - lock, size, design, bench, coverage, structure, crossings, equiv,
+       rtl, gatesim, antenna, placement, grid, power, parasitics, corners,
+       macros
+     - nothing failing
+   * - electrical
+     - 279 slew misses at SS (worst 498 ps against 320 ps), 9 at TT, 8 at FF
+   * - slack
+     - setup -4.6 ps (2 endpoints) at SS, hold -7.1 ps (1 endpoint) at FF
+   * - ir
+     - 11.43% on VDD and 23.96% on VSS against 1.8% (``grid.rst``)
+   * - lvs
+     - the router's two M3 shorts, VDD to net13915 and VSS to net9020
+
+The project's own checks ran on the same netlist and database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/scan_chains.tcl``
+     - 16 chains of 2,587 to 2,589 flops, 9,449 scan flops, none off a chain
+   * - ``scripts/netlist_sim.py shift``
+     - every chain shifted through, 2,653 or 2,654 bits checked a chain
+       (build 11.7 minutes)
+   * - ``scripts/netlist_sim.py bist``
+     - the bench's BIST run passes (build 18.6 minutes)
+   * - ``scripts/clock_levels.tcl``
+     - top flops at 609.5 to 660.1 ps at SS, slice flops at 568.2 to
+       709.3 ps, 141.1 ps of skew over all flops at SS and 113.0 ps at FF
+   * - ``scripts/check_level.tcl``
+     - SLVT 3.25%, pins, orientation and tracks pass; the channels north
+       of slices 2 and 3 measure 12.93 um to the notch, against 12 um
+   * - ``scripts/flat_timing.tcl``
+     - func at SS: setup -23.8 ps (m_axis_tready to the output stage's read
+       select) and hold -8.8 ps (slice 1's readout register to the merge
+       tree's receive lane); at FF hold -0.4 ps on the same path; shift
+       passes at both corners
+
+Flat timing first failed its parasitics judgement on 4,541 drivers without
+parasitics in every mode: all were the outputs of the slices' clock-tree
+dummy loads (clkload cells), which drive no net. The script now leaves out
+drivers with no load, counts them apart, and still fails when the slice's
+SPEF is cut to its first 1,000 nets (257,128 drivers unannotated).

@@ -172,17 +172,43 @@ foreach slice $slices {
   read_spef -path [get_full_name $slice] $slice_dir/$stage.spef
 }
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts -nonewline $annotation
 foreach kind {unannotated partially} {
   if {![regexp "Found (\[0-9\]+) ${kind}\[a-z \]*drivers" $annotation -> count_$kind]} {
     set count_$kind unread
   }
 }
-lappend summary "unannotated_drivers $count_unannotated" "partially_annotated_drivers $count_partially"
+
+# Leave out the drivers that drive nothing, such as the clock tree's dummy
+# loads, since a net with no load has no wire to extract
+set unloaded 0
+set listed 0
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found [0-9]+ (unannotated|partially)} $line -> section]} {
+    continue
+  }
+  if {$section ne "unannotated" || ![regexp {^ +(\S+)$} $line -> name]} {
+    continue
+  }
+  incr listed
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+      + [llength [get_ports -quiet -of_objects $net]] == 0} {
+    incr unloaded
+  }
+}
+if {$count_unannotated ne "unread" && $listed != $count_unannotated} {
+  set count_unannotated unread
+}
+if {$count_unannotated ne "unread"} {
+  set count_unannotated [expr {$count_unannotated - $unloaded}]
+}
+lappend summary "unannotated_drivers $count_unannotated" "unloaded_drivers $unloaded" \
+  "partially_annotated_drivers $count_partially"
 judge parasitics [expr {$count_unannotated eq "0" && $count_partially eq "0"}] \
-  "$count_unannotated drivers unannotated, $count_partially partially"
+  "$count_unannotated drivers unannotated, $count_partially partially, $unloaded more drive no load"
 
 # Read the mode's constraints against the built trees, and catch every name that matches nothing
 set ::clock_tree_built 1

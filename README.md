@@ -8,43 +8,43 @@ replicas and drains every sum on one 256-bit AXI4-Stream output. It is built in
 ASAP7 for 850 MHz as four copies of one hardened partition, `bwe_slice`, under
 the top level `indigirka_bwe`, with 24 SRAM macros.
 
-![Top level after placement](runs/indigirka_bwe_place.png)
-
 The design is **not signed off**. The slice, `bwe_slice`, is routed to GDS
 with no detailed-routing violation and has had a complete `signoff` run, which
 is SIGNOFF FAIL on three checks (slack by 7.1 ps, port skew, port buffers),
 each listed with its figure in `signoff/pending`; its figures are in
 `runs/signoff.csv`. The top level is placed against the routed slice's
-views, with a clock tree balanced to the slices, and globally routed without
-overflow (setup -24.2 ps, hold +3.6 ps after repair); routed and
-extracted, it reads setup -2.6 ps and hold -4.4 ps. Its detailed route
-comes to 46 violations after the router's eight plain passes (the next
-pass ran out of memory, so the route stage stops after pass 7). A timing
-ECO stage follows it; on the top its repair met timing in the timing
-engine, but its detailed route counted over a million violations halfway
-through the first pass and was stopped. The
-top has no GDS or complete sign-off run yet (`runs/route.rst`). The RTL is
-not frozen yet.
+views, with a clock tree balanced to the slices, globally routed without
+overflow and routed in detail to 46 violations, all but three of them M3
+against the supply via stacks. Its ECO stage, which repairs the routed
+slews and timing, stopped in the router's third pass (DRT-1231 on a
+register that it had not touched), so the top's GDS so far is that of the
+routed top without its ECO, made by the flow's finish and GDS scripts. On
+that layout `signoff` reads setup -4.6 ps, hold -7.1 ps, 279 slew misses at
+SS and a static drop of 11.4% on VDD and 24.0% on VSS; its complete run was
+still drawing DRC windows when this was written (`runs/route.rst`). The
+scan shift and the BIST session pass on its netlist. A new grid, modelled
+at 1.25% and 1.33%, is in `runs/grid.rst` and not built yet. The RTL is not
+frozen yet.
 
-![Slice after routing](runs/bwe_slice_final.png)
+![Top level, routed, without its ECO](runs/indigirka_bwe_final.png)
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns | slice routed WNS -7.1 ps (5 endpoints); top routed and extracted -2.6 ps (2 endpoints), before its ECO | `make slice-gds`, `make top-eco`, `runs/route.rst` |
-| hold, FF 0.77 V 0 C | 0 ps | slice routed -0.4 ps (one endpoint); top routed and extracted -4.4 ps (16 endpoints), before its ECO | `runs/route.rst` |
+| core clock, SS 0.63 V 100 C | 1.176 ns | slice routed WNS -7.1 ps (5 endpoints); top routed without its ECO -4.6 ps (2 endpoints), flat -23.8 ps | `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
+| hold, FF 0.77 V 0 C | 0 ps | slice routed -0.4 ps (one endpoint); top routed without its ECO -7.1 ps (one endpoint), flat -0.4 ps at FF and -8.8 ps at SS | `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
 | edge throughput | at least 1.99 beats per cycle | 2.000 | bench `test=workload` |
 | merge and drain per tile | at most 1,600 cycles | 1,265 | bench `test=tile` |
-| BIST session | at most 50,000 cycles | 18,061 (RTL, and the placed netlists) | bench `test=bist`, `scripts/netlist_sim.py bist` |
+| BIST session | at most 50,000 cycles | 18,061 (RTL, and the placed netlists); the session also passes on the routed top's netlist | bench `test=bist`, `scripts/netlist_sim.py bist` |
 | slice cells | about 27,000 planned, at most 81,000 synthesized | 54,279 synthesized, 65,892 routed | `runs/sizing.rst`, `runs/route.rst` |
-| top own cells | about 16,000 planned, at most 48,000 synthesized | 39,384 synthesized, 55,684 after global routing (7,919 hold buffers after the clock tree) | `runs/sizing.rst`, `runs/route.rst` |
+| top own cells | about 16,000 planned, at most 48,000 synthesized | 39,384 synthesized, 55,684 routed (7,919 hold buffers after the clock tree) | `runs/sizing.rst`, `runs/route.rst` |
 | slice starting utilisation | 53% | 52.97% at floorplan, 57.4% routed | `scripts/check_level.tcl` on the routed slice |
-| SLVT share | at most 28% of cells | slice 4.1% routed, top 3.2% after global routing | `runs/route.rst` |
-| scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops (routed); top 16 chains of 2,587 to 2,589 (placed, before the scan_en tree was added) | `scripts/scan_chains.tcl` |
-| detailed-routing violations | 0 | slice 0; top 46 after eight passes (the ninth pass ran out of memory), 43 of them M3 against VSS via stacks | `runs/route.rst` |
-| static IR drop | 1.8% top, 0.6% slice | slice within its limit (ir check passes, 30.5 mW); top not routed | `signoff run signoff/bwe_slice.toml --record` |
-| DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass; top not routed | `signoff run signoff/bwe_slice.toml --record` |
+| SLVT share | at most 28% of cells | slice 4.1% routed, top 3.25% routed | `scripts/check_level.tcl` |
+| scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops; top 16 chains of 2,587 to 2,589 (both routed), every chain shifted through on the routed top's netlist | `scripts/scan_chains.tcl`, `scripts/netlist_sim.py shift` |
+| detailed-routing violations | 0 | slice 0; top 46 after eight passes (the ninth pass ran out of memory), 43 of them M3 against the supply via stacks | `runs/route.rst` |
+| static IR drop | 1.8% top, 0.6% slice | slice within its limit (ir check passes, 30.5 mW); top 11.4% on VDD and 24.0% on VSS (189 mW), 1.25% and 1.33% modelled for the next grid | `signoff run` of each level, `runs/grid.rst` |
+| DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass; top: antenna passes, LVS finds the router's two M3 shorts, DRC not finished | `signoff run` of each level |
 
 The bench figures come from `signoff run signoff/indigirka_bwe.toml --only
 lock,design,bench` on the RTL (Verilator), where all ten runs pass.
