@@ -666,10 +666,11 @@ The project's own checks ran on the same netlist and database.
      - SLVT 3.25%, pins, orientation and tracks pass; the channels north
        of slices 2 and 3 measure 12.93 um to the notch, against 12 um
    * - ``scripts/flat_timing.tcl``
-     - func at SS: setup -23.8 ps (m_axis_tready to the output stage's read
-       select) and hold -8.8 ps (slice 1's readout register to the merge
-       tree's receive lane); at FF hold -0.4 ps on the same path; shift
-       passes at both corners
+     - func, capture and bist at SS: setup -23.8 ps (m_axis_tready to the
+       output stage's read select, -4.6 ps with the slice's timing model)
+       and hold -8.8 ps (slice 1's readout register to the merge tree's
+       receive lane); at FF hold -0.4 ps on the same path; shift passes at
+       both corners
 
 Flat timing first failed its parasitics judgement on 4,541 drivers without
 parasitics in every mode: all were the outputs of the slices' clock-tree
