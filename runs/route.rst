@@ -644,6 +644,19 @@ was still drawing windows (68 of 427 after 50 minutes).
      - 11.43% on VDD and 23.96% on VSS against 1.8% (``grid.rst``)
    * - lvs
      - the router's two M3 shorts, VDD to net13915 and VSS to net9020
+   * - clocks
+     - clock slew at TT 101.1 ps against 60 ps on two of the TAP's clock
+       pins (u_control.u_tap.data_q[157]_reg/CLK the worst)
+   * - constrained
+     - no bound on the scan path from core_clk into the register port's
+       rdata_q[19]_reg/SI (reg_clk) in func, capture and bist
+   * - mutants
+     - passes; the survivors are input 0's stall reset, the
+       map done flag, input 1's token flag, slice 1's drain select and its
+       readout valid reset
+   * - sdc, exceptions
+     - nothing failing but the pending rows that the run had read at its
+       start, since removed
 
 The project's own checks ran on the same netlist and database.
 
