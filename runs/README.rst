@@ -153,7 +153,7 @@ marks a stage that the run did not reach.
      - route.rst
    * - routed top without its ECO, to GDS
      - ``indigirka_bwe``
-     - GDS and complete sign-off run (DRC unfinished at this record)
+     - GDS and complete sign-off run (SIGNOFF FAIL)
      - -4.6 (sign-off)
      - -7.2 (sign-off)
      - -7.1 (FF, sign-off)

@@ -624,8 +624,10 @@ since the ECO stage comes between; its picture is
 ``indigirka_bwe_final.png``. Finish read setup -5.1 ps (TNS -7.7 ps) at SS
 and hold -8.1 ps at FF with the flow's SDC, and 46 router violations.
 
-The complete run (six jobs, ``--record``) reported as follows while its DRC
-was still drawing windows (68 of 427 after 50 minutes).
+The complete run (six jobs, ``--record``, 96 minutes) ended SIGNOFF FAIL.
+It read ``signoff/pending`` at its start, before the top's rows were
+rewritten, so every check that found nothing failed on a stale row; the
+table gives what each check measured.
 
 .. list-table::
    :header-rows: 1
@@ -654,9 +656,16 @@ was still drawing windows (68 of 427 after 50 minutes).
      - passes; the survivors are input 0's stall reset, the
        map done flag, input 1's token flag, slice 1's drain select and its
        readout valid reset
-   * - sdc, exceptions
-     - nothing failing but the pending rows that the run had read at its
-       start, since removed
+   * - sdc, exceptions, record
+     - nothing failing but the stale pending rows; record wrote 19 figures
+       to ``signoff.csv``
+   * - drc
+     - 77,623 V6 spacings under 45 nm (V6.S.1-2-3) in the grid's via stacks
+       on 427 of the die's 2,135 windows; the core grid's M2-to-M7 connect
+       has no ``-cut_pitch``
+   * - levels
+     - the slice's run is SIGNOFF FAIL and predates the change of
+       ``rtl/bwe_output_stage.sv``
 
 The project's own checks ran on the same netlist and database.
 

@@ -17,3 +17,22 @@ bwe_slice,setup_slack_ns,-0.007067
 bwe_slice,synth_cells,54275
 bwe_slice,timed_endpoints,71352
 bwe_slice,wire_length_um,564087
+indigirka_bwe,bench_bist_cycles,18061
+indigirka_bwe,bench_cycles,69461
+indigirka_bwe,bench_edge_beats_per_cycle,2
+indigirka_bwe,bench_merge_drain_cycles,1265
+indigirka_bwe,bench_workload_first_ns,2790.1
+indigirka_bwe,bench_workload_last_ns,79859.2
+indigirka_bwe,cell_area_um2,7803.3
+indigirka_bwe,core_area_um2,204597
+indigirka_bwe,die_area_um2,208673
+indigirka_bwe,excepted_endpoints,3340
+indigirka_bwe,exceptions,38
+indigirka_bwe,hold_slack_ns,-0.007107
+indigirka_bwe,max_delays_ns,11.176
+indigirka_bwe,period_ns,1.176
+indigirka_bwe,power_mw,188.8
+indigirka_bwe,setup_slack_ns,-0.004591
+indigirka_bwe,synth_cells,39759
+indigirka_bwe,timed_endpoints,88676
+indigirka_bwe,wire_length_um,574108

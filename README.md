@@ -20,8 +20,9 @@ slews and timing, stopped in the router's third pass (DRT-1231 on a
 register that it had not touched), so the top's GDS so far is that of the
 routed top without its ECO, made by the flow's finish and GDS scripts. On
 that layout `signoff` reads setup -4.6 ps, hold -7.1 ps, 279 slew misses at
-SS and a static drop of 11.4% on VDD and 24.0% on VSS; its complete run was
-still drawing DRC windows when this was written (`runs/route.rst`). The
+SS, a static drop of 11.4% on VDD and 24.0% on VSS, and 77,623 V6
+spacings in the grid's via stacks; its complete run is SIGNOFF FAIL
+(`runs/route.rst`, `runs/signoff.csv`). The
 scan shift and the BIST session pass on its netlist. A new grid, modelled
 at 1.25% and 1.33%, is in `runs/grid.rst` and not built yet. The RTL is not
 frozen yet.
@@ -44,7 +45,7 @@ frozen yet.
 | scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops; top 16 chains of 2,587 to 2,589 (both routed), every chain shifted through on the routed top's netlist | `scripts/scan_chains.tcl`, `scripts/netlist_sim.py shift` |
 | detailed-routing violations | 0 | slice 0; top 46 after eight passes (the ninth pass ran out of memory), 43 of them M3 against the supply via stacks | `runs/route.rst` |
 | static IR drop | 1.8% top, 0.6% slice | slice within its limit (ir check passes, 30.5 mW); top 11.4% on VDD and 24.0% on VSS (189 mW), 1.25% and 1.33% modelled for the next grid | `signoff run` of each level, `runs/grid.rst` |
-| DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass; top: antenna passes, LVS finds the router's two M3 shorts, DRC not finished | `signoff run` of each level |
+| DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass; top: antenna passes, LVS finds the router's two M3 shorts, DRC finds 77,623 V6 spacings in the grid's via stacks | `signoff run` of each level |
 
 The bench figures come from `signoff run signoff/indigirka_bwe.toml --only
 lock,design,bench` on the RTL (Verilator), where all ten runs pass.
