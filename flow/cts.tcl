@@ -697,6 +697,76 @@ if {$even_out_ps ne ""} {
   }
 }
 
+# Split the leaves of the clocks in cts_leaf_span_um whose sinks spread wider
+# than the span given there. Sink clustering had hung TAP flops 100 um apart
+# on one tck leaf, whose far clock pins read 101 ps of slew at TT, against 60.
+# The half of the sinks farther from the leaf buffer moves to a twin of it,
+# fed from the same net, so that the tree keeps its depth.
+if {[info exists cts_leaf_span_um]} {
+  set leaf_nets {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set root [clock_root $iterm]
+    if {[llength $root] == 2 && [dict exists $cts_leaf_span_um [lindex $root 0]]} {
+      dict set leaf_nets [[$iterm getNet] getName] [lindex $root 0]
+    }
+  }
+  set twins 0
+  dict for {name port} $leaf_nets {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+
+    # Measure the sinks' spread
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+      }
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span_x + $span_y <= [dict get $cts_leaf_span_um $port] * $dbu} {
+      continue
+    }
+
+    # Halve the sinks along the longer side and take the half away from the buffer
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set driver_position [lindex [$driver getLocation] [expr {$axis - 1}]]
+    set low_mean [expr {[tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]] / double([llength $low])}]
+    set high_mean [expr {[tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]] / double([llength $high])}]
+    set moved [expr {abs($low_mean - $driver_position) > abs($high_mean - $driver_position) ? $low : $high}]
+
+    # Place the twin amid the moved sinks and hang them on it
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 1}]] / double([llength $moved]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 2}]] / double([llength $moved]))}]
+    set twin [odb::dbInst_create $block [$driver getMaster] clkbuf_twin_$twins]
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block clknet_twin_$twins]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach sink $moved {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $twin_net
+    }
+    puts [format "Split leaf %s of %s, %.1f um wide: %d of its %d sinks to a twin at %.1f %.1f" \
+      $name $port [expr {($span_x + $span_y) / double($dbu)}] [llength $moved] [llength $sinks] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr twins
+  }
+  puts "Split $twins wide leaves"
+}
+
 # Report where the macros' clocks arrive
 estimate_parasitics -placement
 foreach entry $macro_clock_pins {

@@ -133,10 +133,37 @@ if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0 && $route
   # Route the touched nets in detail and fix what the first route left, in
   # the route stage's passes
   set_thread_count $::env(THREADS)
-  detailed_route \
-    -output_drc $eco_drc \
-    -droute_end_iter [dict get {bwe_slice 64 indigirka_bwe 7} $level] \
-    -verbose 1
+  set route_log $results/eco_route_attempt.log
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeFileBegin $route_log
+    set failed [catch {
+      detailed_route \
+        -output_drc $eco_drc \
+        -droute_end_iter [dict get {bwe_slice 64 indigirka_bwe 7} $level] \
+        -verbose 1
+    } message]
+    utl::teeFileEnd
+    if {!$failed} {
+      break
+    }
+
+    # Take the wires off a net whose pin lost its access point, and route
+    # again. On the top, a later pass stopped with DRT-1231 on the scan
+    # enable of a register that the repair had not touched.
+    set handle [open $route_log r]
+    set text [read $handle]
+    close $handle
+    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+      error "detailed route failed: $message"
+    }
+    set separator [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+    set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "Detailed route attempt $attempt stopped at $pin_name without an access point: net [$net getName] loses its wires"
+  }
 }
 
 # Keep the database before the extraction below rewrites its wires

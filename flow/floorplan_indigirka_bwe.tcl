@@ -92,7 +92,9 @@ set slice_y [list [snap_up [expr {$slice_y0 + $slice_height + $channel_um}] $sli
 set die_width [snap_up [expr {[lindex $slice_x 3] + $slice_width + $east_margin_um + $core_margin_um}] 0.432]
 set die_height [snap_up [expr {[lindex $slice_y 0] + $slice_height + $north_margin_um + $core_margin_um}] $row_pair]
 set notch_x [snap_up [expr {$south_x + $slice_width + $east_margin_um}] 0.432]
-set notch_y [snap_up [expr {$slice_y0 + $slice_height + $channel_um}] $row_pair]
+# Round the notch's south edge to the nearest row pair rather than up, since
+# rounding up had left 12.93 um of channel above S2 and S3, over the 12 um allowed
+set notch_y [expr {round(($slice_y0 + $slice_height + $channel_um) / $row_pair) * $row_pair}]
 puts [format "Top die %.3f x %.3f um, notch from %.3f %.3f" $die_width $die_height $notch_x $notch_y]
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

@@ -20,13 +20,14 @@ if {[llength [get_pins -quiet */SI]]} {
   set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to $register_scan_inputs
   # Drop their hold check for the same reason.
   set_false_path -hold -from [get_clocks core_clk] -to $register_scan_inputs
-}
 
-# Drop the setup check from the scan inputs in these modes. scan_in reaches
-# only SI pins and the slices' scan_in, which a scan flop selects only while
-# scan_en is high, and these modes hold scan_en at 0, so no functional state
-# sensitizes the path. Shift times it at 10 ns, and the hold check stays.
-set_false_path -setup -from [get_ports scan_in*]
+  # Drop the setup check from the scan inputs to the core_clk scan inputs in
+  # these modes. A scan flop selects SI only while scan_en is high, and these
+  # modes hold scan_en at 0, so no functional state sensitizes the path. Shift
+  # times it at 10 ns, and the hold check stays. A chain that starts on a
+  # reg_clk flop keeps the bound above, since scan_in is timed on core_clk.
+  set_false_path -setup -from [get_ports scan_in*] -to $core_scan_inputs
+}
 
 # Drop the setup check to the scan outputs here. A tester samples scan_out
 # only while it shifts, at the 10 ns period that the shift SDC times, and

@@ -28,17 +28,19 @@ set east_margin_um 6.48
 set macro_gap_um 2.16
 set staging_macro_offset_um 10.8
 
-# power grid: M7 straps over everything, and an M8 and M9 mesh whose
-# supply and ground straps alternate every 25 um under bumps on a 50 um pitch
+# power grid: M7 straps over everything, and a dense M8 and M9 mesh, since
+# M8 alone carries the current sideways from the bumps to the west strip
 set grid_stripes {
   M7 {width 0.544 spacing 2.156 pitch 5.4 offset 1.0}
-  M8 {width 1.6 spacing 23.4 pitch 50 offset 12.5}
-  M9 {width 1.6 spacing 23.4 pitch 50 offset 12.5}
+  M8 {width 1.5 spacing 1.0 pitch 5 offset 12.5}
+  M9 {width 2.0 spacing 3.0 pitch 10 offset 15}
 }
 
-# bumps, each a strap length of M9 under the pad
+# bumps, each a strap length of M9 under the pad, on a 50 um lattice per
+# rail whose offsets from the core corner put a ground column 13 um from
+# the staging macros
 set bump_pitch_um 50
-set bump_offset_um 25
+set bump_offsets_um {VSS {25 12.5} VDD {40 40}}
 set bump_size_um 16
 
 # scan
@@ -59,3 +61,5 @@ set max_routing_layer M7
 set cts_far_of_master bwe_slice
 set cts_cut_delay_chains 0
 set cts_balance_blocks 1
+# and a tck leaf whose flops spread over 50 um is split in two
+set cts_leaf_span_um {tck 50}
