@@ -38,10 +38,44 @@ repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
 detailed_placement
-global_route \
-  -congestion_iterations 50 \
-  -congestion_report_file $results/congestion_repair.rpt \
-  -allow_congestion
+set report $results/congestion_repair.rpt
+
+# Route and return the total overflow of the router's final congestion table,
+# which counts each layer's edges. Its report file can also list a gcell whose
+# two-dimensional capacity is exceeded while every layer has room: the top's
+# route after repair listed one such gcell in the west strip (usage 3 against
+# 2, "on Layer -") with a table of zero overflow on every layer.
+proc route_with_overflow {iterations report log} {
+  file delete -force $report
+  utl::teeFileBegin $log
+  global_route \
+    -congestion_iterations $iterations \
+    -congestion_report_file $report \
+    -allow_congestion \
+    -verbose
+  utl::teeFileEnd
+  set handle [open $log r]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> overflow]} {
+    error "no final congestion table in $log"
+  }
+  return $overflow
+}
+set overflow [route_with_overflow 50 $report $results/global_route_repair.grt]
+
+# Route once more with more rip-up iterations where overflow is left
+if {$overflow > 0} {
+  puts "Overflow of $overflow left after repair: routing again with 150 iterations"
+  set overflow [route_with_overflow 150 $report $results/global_route_repair.grt]
+}
+set report_entries 0
+if {[file exists $report]} {
+  set handle [open $report r]
+  set report_entries [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+puts "Overflow after repair: $overflow on the layers, $report_entries entries in $report"
 
 # Repair antenna violations
 repair_antennas -iterations 3
@@ -52,9 +86,8 @@ estimate_parasitics -global_routing
 report_stage_timing global_route_repair
 report_level_figures global_route
 # The first route guides repair only, so the route after repair is judged
-set report $results/congestion_repair.rpt
-if {[file exists $report] && [file size $report] > 0} {
-  error "global routing left overflow, see $report"
+if {$overflow > 0} {
+  error "global routing left an overflow of $overflow, see $report"
 }
 # The top's limit is wider. Its repaired global route left -38.0 ps, all on
 # paths from the merge tree's high adder into the total adder's gated first
