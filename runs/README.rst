@@ -161,9 +161,31 @@ marks a stage that the run did not reach.
      - 46
      - 7,803
      - route.rst
+   * - new grid, spaced V6 cuts, notch rounded, wide tck leaf split
+     - ``indigirka_bwe``
+     - global route, stopped on one congestion report entry with no layer
+       overflow
+     - -20.4 (global route)
+     - -106.6 (global route)
+     - -14.2 (FF, global route)
+     - 0 on every layer
+     - \-
+     - 7,878
+     - route.rst
+   * - the same, overflow judged by layer
+     - ``indigirka_bwe``
+     - detailed route to pass 7, then finish and GDS in a scratch folder
+       without the ECO
+     - -25.8 (routed)
+     - -113.8 (routed)
+     - -4.8 (FF, routed)
+     - 0 on every layer
+     - 78, all M3 against the rail stacks
+     - 7,878
+     - route.rst
 
 The first synthesis and the choice of TAIL_BANKS are in sizing.rst. The
 study of the top's grid, on a model, is in grid.rst. The
 pictures ``bwe_slice_place.png`` and ``indigirka_bwe_place.png`` show both
 levels after detailed placement, ``bwe_slice_final.png`` the routed slice
-and ``indigirka_bwe_final.png`` the routed top without its ECO.
+and ``indigirka_bwe_final.png`` the rebuilt top, routed, without its ECO.

@@ -620,8 +620,7 @@ With the ECO stopped, the route stage's database went through the flow's
 finish and GDS scripts in a scratch folder (``flow/finish.tcl`` reading it
 in place of the ECO's database, then ``flow/gds.tcl``), so that the top has
 a stream and a complete ``signoff`` run. ``make`` does not make this layout,
-since the ECO stage comes between; its picture is
-``indigirka_bwe_final.png``. Finish read setup -5.1 ps (TNS -7.7 ps) at SS
+since the ECO stage comes between. Finish read setup -5.1 ps (TNS -7.7 ps) at SS
 and hold -8.1 ps at FF with the flow's SDC, and 46 router violations.
 
 The complete run (six jobs, ``--record``, 96 minutes) ended SIGNOFF FAIL.
@@ -699,3 +698,120 @@ parasitics in every mode: all were the outputs of the slices' clock-tree
 dummy loads (clkload cells), which drive no net. The script now leaves out
 drivers with no load, counts them apart, and still fails when the slice's
 SPEF is cut to its first 1,000 nets (257,128 drivers unannotated).
+
+The top rebuilt on a new grid
+-----------------------------
+
+The top was rebuilt from its floorplan with five changes, each from a
+finding of the complete sign-off run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Finding
+     - Result in the new build
+   * - The grid of ``grid.rst``: M8 straps of 1.5 um on a 5 um pitch, M9
+       straps of 2 um on a 10 um pitch, M7 straps over the staging
+       memories, and bumps centred on each rail's M8 and M9 crossings on
+       its own 50 um lattice
+     - static drop of 11.43% on VDD and 23.96% on VSS
+     - 52 VDD and 63 VSS bumps
+   * - ``-cut_pitch 0.078`` on the M2-to-M7 rail stacks
+     - 77,623 V6 spacings under 45 nm
+     - V6 cuts 46 nm apart in all 19,467 rail stacks of ``pdn.odb``
+   * - the notch's south edge rounded to the nearest row pair, not up
+     - 12.93 um of channel north of slices 2 and 3, against 12 um
+     - notch from y = 181.440 um, 10.77 um of channel
+   * - the scan path from ``scan_in`` into reg_clk SI pins keeps the
+       bound of the core_clk to reg_clk scan crossings; only the paths
+       into core_clk SI pins lose their setup check
+     - no bound on the path into the register port's rdata_q[19]_reg/SI,
+       the first flop of chain 0
+     - not read yet
+   * - a tck leaf whose sinks spread over 50 um gets a twin buffer for
+       the half farther from it
+     - 101.1 ps of clock slew at TT on a TAP leaf 99.7 um wide
+     - one leaf split (99.7 um, 3 of its 6 sinks moved)
+
+``make top-gds top-views`` ran the rebuild with ``ROUTE_THREADS=14``. Its
+figures are at SS with the flow's SDC unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - place
+     - 42,004 cells, setup 0.0 ps, hold 0.3 ps
+   * - clock tree
+     - core_clk flops at 680.3, 689.9 and 729.2 ps (5th, 50th and 95th
+       percentile), setup -38.4 ps and hold -118.2 ps before repair,
+       11,059 hold buffers (7,919 in the build before), then setup
+       -1.4 ps and hold 7.4 ps, 55,696 cells
+   * - global route
+     - no overflow after 14 extra iterations, 681,830 um, setup -53.4 ps
+       and hold -22.1 ps before repair, 792 hold buffers; after repair
+       setup -20.4 ps (TNS -106.6 ps) and hold -14.2 ps, 56,638 cells
+   * - detailed route, passes 0 to 7
+     - 27,363 / 6,784 / 6,324 / 706 / 244 / 150 / 98 / 78 violations in
+       120 minutes, at 27.7 GB at most
+   * - finish, in a scratch folder from the route stage's database
+     - setup -25.8 ps (TNS -113.8 ps), hold 6.8 ps at SS and -4.8 ps at FF
+
+The route after repair stopped the stage twice. Its congestion report named
+one gcell in the west strip (24.51, 184.68 um) whose vertical usage of 3
+exceeded a capacity of 2 "on Layer -", while the router's final table gave
+zero overflow on every layer. A second route with 150 iterations ended
+after six with the same entry. The entry belongs to the router's
+two-dimensional estimate and no layer is over, so the stage now judges the
+total of that table, fails without one, and routes again with 150
+iterations where a layer is over. The detailed router then reached the
+same area without a violation.
+
+All 78 markers of the detailed route are on M3, between a signal and the
+M3 landing of a rail stack (44 shorts, 32 spacings and 2 end-of-line
+keep-outs), 76 of them in the west strip. They are the same kind as the
+46 of the build before, and more of them, since the clock tree stage put about 3,100 more
+hold buffers into the strip. The ECO's passes are to clear them. The ECO
+stage was not run on this build: with its detailed route and the complete
+sign-off run of about 100 minutes each, neither could end in this session.
+
+The scratch layout, whose picture is ``indigirka_bwe_final.png``, went
+through the project's level check and a part of ``signoff``. The level check passes every item, with 10.77 um of channel
+north of slices 2 and 3 and SLVT 3.16%.
+
+Two partial ``signoff`` runs read the scratch layout with a copy of the
+configuration that names its database and stream: one of ``ir``,
+``clocks``, ``constrained``, ``slack`` and ``electrical`` (eight jobs), and
+one of ``drc`` and ``lvs`` (six jobs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the rebuilt top
+   * - ir
+     - 1.66% on VDD and 1.33% on VSS against 1.8%, over 52 and 63 bumps
+       (11.43% and 23.96% before); the check failed only on its stale
+       pending row
+   * - slack
+     - setup -32.1 ps at SS in func, capture and bist on 8 scan paths from
+       scan_in[0] into the register port's SI pins, the reg_clk end of the
+       chain that the new bound now times; no other setup miss; hold
+       -4.8 ps at FF on 2 endpoints (the dispatcher to u_slice0's
+       dsp_in_lanes[107])
+   * - electrical
+     - 283 slew misses at SS (worst 551 ps), 2 at TT
+   * - constrained
+     - passes; the check failed only on its stale pending row
+   * - clocks
+     - clock slew at TT of 90.5 ps against 60 ps on one TAP clock pin,
+       u_control.u_tap.data_q[147]_reg/CLK (101.1 ps on two pins before);
+       the split judges a leaf by its placed spread, and this routed leaf
+       is not yet read
+   * - lvs
+     - the router's two M3 shorts, one to VDD and one to VSS
+   * - drc
+     - stopped at the end of the session with 204 of its 427 windows done;
+       their reports hold no V6.S.1-2-3 item

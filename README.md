@@ -9,43 +9,41 @@ ASAP7 for 850 MHz as four copies of one hardened partition, `bwe_slice`, under
 the top level `indigirka_bwe`, with 24 SRAM macros.
 
 The design is **not signed off**. The slice, `bwe_slice`, is routed to GDS
-with no detailed-routing violation and has had a complete `signoff` run, which
-is SIGNOFF FAIL on three checks (slack by 7.1 ps, port skew, port buffers),
-each listed with its figure in `signoff/pending`; its figures are in
-`runs/signoff.csv`. The top level is placed against the routed slice's
-views, with a clock tree balanced to the slices, globally routed without
-overflow and routed in detail to 46 violations, all but three of them M3
-against the supply via stacks. Its ECO stage, which repairs the routed
-slews and timing, stopped in the router's third pass (DRT-1231 on a
-register that it had not touched), so the top's GDS so far is that of the
-routed top without its ECO, made by the flow's finish and GDS scripts. On
-that layout `signoff` reads setup -4.6 ps, hold -7.1 ps, 279 slew misses at
-SS, a static drop of 11.4% on VDD and 24.0% on VSS, and 77,623 V6
-spacings in the grid's via stacks; its complete run is SIGNOFF FAIL
-(`runs/route.rst`, `runs/signoff.csv`). The
-scan shift and the BIST session pass on its netlist. A new grid, modelled
-at 1.25% and 1.33%, is in `runs/grid.rst` and not built yet. The RTL is not
-frozen yet.
+with no detailed-routing violation. Its latest complete `signoff` run is
+SIGNOFF OPEN on three checks (slack by 7.1 ps, port skew, port buffers),
+each listed with its figure in `signoff/pending`, and its figures are in
+`runs/signoff.csv`. The top level was rebuilt on a new power grid, with
+bumps on the strap crossings, spaced V6 cuts, a notch within the channel
+limit, a bounded scan crossing and a split TAP clock leaf. It is routed in
+detail to 78 violations, all M3 against the supply via stacks. Its ECO
+stage, which repairs slew and timing on the routed database, has not run
+on this build, so `make` has not yet made its final database. A scratch
+finish and GDS of its routed database read a static drop of 1.66% on VDD
+and 1.33% on VSS against 1.8% in `signoff`, setup -32.1 ps on 8 scan
+paths, hold -4.8 ps, 283 slew misses at SS and one TAP clock pin at
+90.5 ps of slew at TT against 60 ps (`runs/route.rst`). The
+top has no complete `signoff` run on this build. The RTL is not frozen
+yet.
 
-![Top level, routed, without its ECO](runs/indigirka_bwe_final.png)
+![Top level on the new grid, routed, without its ECO](runs/indigirka_bwe_final.png)
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns | slice routed WNS -7.1 ps (5 endpoints); top routed without its ECO -4.6 ps (2 endpoints), flat -23.8 ps | `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
-| hold, FF 0.77 V 0 C | 0 ps | slice routed -0.4 ps (one endpoint); top routed without its ECO -7.1 ps (one endpoint), flat -0.4 ps at FF and -8.8 ps at SS | `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
+| core clock, SS 0.63 V 100 C | 1.176 ns | slice routed WNS -7.1 ps (5 endpoints); rebuilt top routed without its ECO -32.1 ps on 8 scan paths into reg_clk SI pins, no other miss; flat -23.8 ps on the top before the rebuild | `signoff run` of the slice, partial `signoff run` of the rebuilt top, `scripts/flat_timing.tcl`, `runs/route.rst` |
+| hold, FF 0.77 V 0 C | 0 ps | slice routed -0.4 ps (one endpoint); rebuilt top routed without its ECO -4.8 ps (2 endpoints); flat -0.4 ps at FF and -8.8 ps at SS on the top before the rebuild | `signoff run` of the slice, partial `signoff run` of the rebuilt top, `scripts/flat_timing.tcl`, `runs/route.rst` |
 | edge throughput | at least 1.99 beats per cycle | 2.000 | bench `test=workload` |
 | merge and drain per tile | at most 1,600 cycles | 1,265 | bench `test=tile` |
-| BIST session | at most 50,000 cycles | 18,061 (RTL, and the placed netlists); the session also passes on the routed top's netlist | bench `test=bist`, `scripts/netlist_sim.py bist` |
+| BIST session | at most 50,000 cycles | 18,061 (RTL, and the placed netlists); the session also passes on the routed top's netlist before the rebuild | bench `test=bist`, `scripts/netlist_sim.py bist` |
 | slice cells | about 27,000 planned, at most 81,000 synthesized | 54,279 synthesized, 65,892 routed | `runs/sizing.rst`, `runs/route.rst` |
-| top own cells | about 16,000 planned, at most 48,000 synthesized | 39,384 synthesized, 55,684 routed (7,919 hold buffers after the clock tree) | `runs/sizing.rst`, `runs/route.rst` |
+| top own cells | about 16,000 planned, at most 48,000 synthesized | 39,384 synthesized, 56,638 routed on the rebuilt top (11,059 hold buffers after the clock tree) | `runs/sizing.rst`, `runs/route.rst` |
 | slice starting utilisation | 53% | 52.97% at floorplan, 57.4% routed | `scripts/check_level.tcl` on the routed slice |
-| SLVT share | at most 28% of cells | slice 4.1% routed, top 3.25% routed | `scripts/check_level.tcl` |
-| scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops; top 16 chains of 2,587 to 2,589 (both routed), every chain shifted through on the routed top's netlist | `scripts/scan_chains.tcl`, `scripts/netlist_sim.py shift` |
-| detailed-routing violations | 0 | slice 0; top 46 after eight passes (the ninth pass ran out of memory), 43 of them M3 against the supply via stacks | `runs/route.rst` |
-| static IR drop | 1.8% top, 0.6% slice | slice within its limit (ir check passes, 30.5 mW); top 11.4% on VDD and 24.0% on VSS (189 mW), 1.25% and 1.33% modelled for the next grid | `signoff run` of each level, `runs/grid.rst` |
-| DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass; top: antenna passes, LVS finds the router's two M3 shorts, DRC finds 77,623 V6 spacings in the grid's via stacks | `signoff run` of each level |
+| SLVT share | at most 28% of cells | slice 4.1% routed, rebuilt top 3.16% routed | `scripts/check_level.tcl` |
+| scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops; top 16 chains of 2,587 to 2,589, every chain shifted through, on the routed top before the rebuild | `scripts/scan_chains.tcl`, `scripts/netlist_sim.py shift` |
+| detailed-routing violations | 0 | slice 0; rebuilt top 78 after eight passes, all M3 against the supply via stacks | `runs/route.rst` |
+| static IR drop | 1.8% top, 0.6% slice | slice within its limit (ir check passes, 30.5 mW); rebuilt top 1.66% on VDD and 1.33% on VSS (11.4% and 24.0% on the grid before) | `signoff run` of the slice, partial `signoff run` of the rebuilt top, `runs/grid.rst` |
+| DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass; rebuilt top: LVS finds the router's two M3 shorts, its drc run was stopped unfinished; on the top before, 77,623 V6 spacings in the grid's via stacks | `signoff run` of the slice, partial `signoff run` of the rebuilt top |
 
 The bench figures come from `signoff run signoff/indigirka_bwe.toml --only
 lock,design,bench` on the RTL (Verilator), where all ten runs pass.
