@@ -813,5 +813,6 @@ one of ``drc`` and ``lvs`` (six jobs).
    * - lvs
      - the router's two M3 shorts, one to VDD and one to VSS
    * - drc
-     - stopped at the end of the session with 204 of its 427 windows done;
-       their reports hold no V6.S.1-2-3 item
+     - no V6.S.1-2-3 marker (77,623 before); 21 V7 cuts not inside M7 and
+       M8 (V7.AUX.1) from (37.90, 92.91) um, over a staging memory, where
+       the memories' own M7 straps meet the core grid's M8

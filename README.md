@@ -43,7 +43,7 @@ yet.
 | scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops; top 16 chains of 2,587 to 2,589, every chain shifted through, on the routed top before the rebuild | `scripts/scan_chains.tcl`, `scripts/netlist_sim.py shift` |
 | detailed-routing violations | 0 | slice 0; rebuilt top 78 after eight passes, all M3 against the supply via stacks | `runs/route.rst` |
 | static IR drop | 1.8% top, 0.6% slice | slice within its limit (ir check passes, 30.5 mW); rebuilt top 1.66% on VDD and 1.33% on VSS (11.4% and 24.0% on the grid before) | `signoff run` of the slice, partial `signoff run` of the rebuilt top, `runs/grid.rst` |
-| DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass; rebuilt top: LVS finds the router's two M3 shorts, its drc run was stopped unfinished; on the top before, 77,623 V6 spacings in the grid's via stacks | `signoff run` of the slice, partial `signoff run` of the rebuilt top |
+| DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass; rebuilt top: LVS finds the router's two M3 shorts, DRC finds no V6 spacing (77,623 before) and 21 V7 cuts outside M7 over a staging memory | `signoff run` of the slice, partial `signoff run` of the rebuilt top |
 
 The bench figures come from `signoff run signoff/indigirka_bwe.toml --only
 lock,design,bench` on the RTL (Verilator), where all ten runs pass.
