@@ -27,6 +27,22 @@ proc electrical_misses {} {
 set electrical_before [electrical_misses]
 puts "Slew and capacitance misses after route: $electrical_before"
 
+# Clock pins over the clock-path slew limit of the specification, which the
+# tree is built to meet at SS
+set clock_slew_limit_ps 60
+proc clock_slew_misses {} {
+  global clock_slew_limit_ps
+  set misses {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_limit_ps} {
+      lappend misses $pin
+    }
+  }
+  return $misses
+}
+set clock_before [llength [clock_slew_misses]]
+puts "Clock pins over $clock_slew_limit_ps ps of slew after route: $clock_before"
+
 # Each instance's master and place, and each net's pins, to find what the repair touched
 proc snapshot {block} {
   set insts [dict create]
@@ -64,14 +80,50 @@ close $handle
 set eco_drc $results/eco_drc.rpt
 file delete -force $eco_drc
 set repaired 0
-if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0 && $route_violations == 0} {
-  puts [format "Routed timing met (setup %.1f ps, hold %.1f ps) with no slew, capacitance or router violation: no ECO" \
+if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0 && $clock_before == 0 && $route_violations == 0} {
+  puts [format "Routed timing met (setup %.1f ps, hold %.1f ps) with no slew, capacitance, clock slew or router violation: no ECO" \
     $setup_before $hold_before]
   file copy -force $results/route_drc.rpt $eco_drc
 } else {
   set repaired 1
   lassign [snapshot $block] insts_before nets_before
   global_route -start_incremental
+
+  # Hang the clock pins over the limit on a buffer halfway between their
+  # driver and them. On the top, a far TAP register read 97 ps at the end of
+  # a routed 34 um tck leaf, and six on the TAP's inverted clock read 72 ps.
+  set groups [dict create]
+  foreach pin [clock_slew_misses] {
+    dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set slew_buffers 0
+  dict for {net_name pins} $groups {
+    set driver ""
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "clock net $net_name has no driving cell"
+    }
+    lassign [$driver getAvgXY] -> driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {($driver_x + $sum_x / [llength $pins]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / [llength $pins]) / 2.0 / $dbu}]
+    puts [format "Clock net %s: %d pins over the limit, a buffer at (%.1f, %.1f)" $net_name [llength $pins] $x $y]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+      -buffer_name clkbuf_slew_$slew_buffers -net_name clknet_slew_$slew_buffers
+    incr slew_buffers
+  }
+
   # Buffer the nets whose routed wires break the slew limit: on the top,
   # 279 pins of long nets between the slices' west edges, up to 498 ps
   # against 320 ps, which the global route's estimate had not shown
@@ -187,7 +239,8 @@ report_stage_timing eco
 set handle [open $eco_drc r]
 set violations [regexp -all -line {^violation type} [read $handle]]
 close $handle
-puts [format "ECO: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, slew and capacitance misses %d -> %d, router violations %d -> %d" \
+puts [format "ECO: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, slew and capacitance misses %d -> %d, clock pins over %d ps %d -> %d, router violations %d -> %d" \
   $setup_before [expr {[sta::worst_slack_cmd max] * 1e12}] \
   $hold_before [expr {[sta::worst_slack_cmd min] * 1e12}] \
-  $electrical_before [electrical_misses] $route_violations $violations]
+  $electrical_before [electrical_misses] $clock_slew_limit_ps $clock_before [llength [clock_slew_misses]] \
+  $route_violations $violations]
