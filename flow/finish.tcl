@@ -15,6 +15,34 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Count the cells and area of the routed level, without fill
 report_level_figures final
 
+# Remove grid vias whose cuts overhang their metal. Where a staging memory's
+# M7 strap ends 31 nm inside a core M8 strap, pdngen puts one row of 32 nm V7
+# cuts there, 1 nm past the M8 edge (V7.AUX.1). The strap reaches M8 through
+# its other crossings.
+set overhanging {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] || [$shape getBlockVia] eq "NULL" || ![[$shape getBlockVia] hasParams]} {
+        continue
+      }
+      set params [[$shape getBlockVia] getViaParams]
+      set enclosure [expr {min([$params getXBottomEnclosure], [$params getYBottomEnclosure], [$params getXTopEnclosure], [$params getYTopEnclosure])}]
+      if {$enclosure < 0} {
+        lappend overhanging $shape
+      }
+    }
+  }
+}
+foreach shape $overhanging {
+  puts "Removing [[$shape getBlockVia] getName] of [[[$shape getSWire] getNet] getName] at ([expr {[$shape xMin] / 1000.0}], [expr {[$shape yMin] / 1000.0}])"
+  odb::dbSBox_destroy $shape
+}
+puts "Removed [llength $overhanging] grid vias whose cuts overhang their metal"
+
 # Fill the rows with plain fillers of each flavour, since decaps added after
 # routing can break wire spacing
 set fillers {}
