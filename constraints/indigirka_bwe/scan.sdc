@@ -27,6 +27,14 @@ if {[llength [get_pins -quiet */SI]]} {
   # times it at 10 ns, and the hold check stays. A chain that starts on a
   # reg_clk flop keeps the bound above, since scan_in is timed on core_clk.
   set_false_path -setup -from [get_ports scan_in*] -to $core_scan_inputs
+
+  # Bound scan_in to the reg_clk SI pins within one reg_clk period, in place
+  # of the core period above. The port's input delay counts from the
+  # registers' mean clock arrival, about 690 ps at SS, which
+  # -ignore_clock_latency does not take off a port's arrival, so the core
+  # period would leave the port 20 ps. The path carries no data in these
+  # modes, as above.
+  set_max_delay -ignore_clock_latency 4000 -from [get_ports scan_in*] -to $register_scan_inputs
 }
 
 # Drop the setup check to the scan outputs here. A tester samples scan_out
