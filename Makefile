@@ -67,10 +67,11 @@ $(call stamp_rule,$(1),route,flow/route.tcl $(SESSION_FILES) flow/config/$(1).tc
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
 	$(call run_stage,$(1),route,env THREADS=$(ROUTE_THREADS) openroad -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl)
 
-$(call stamp_rule,$(1),eco,flow/eco.tcl flow/extract.tcl $(SESSION_FILES) flow/config/$(1).tcl $(wildcard constraints/$(1)/*.sdc) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/route.odb)
+$(call stamp_rule,$(1),eco,flow/eco.tcl flow/eco_checks.tcl flow/eco_route.tcl flow/eco_route.sh flow/extract.tcl $(SESSION_FILES) flow/config/$(1).tcl $(wildcard constraints/$(1)/*.sdc) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/route.odb)
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.inputs
 	$(call run_stage,$(1),route_extract,env STAGE=route $(OPENROAD) flow/extract.tcl)
-	$(call run_stage,$(1),eco,env THREADS=$(ROUTE_THREADS) openroad -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl)
+	$(call run_stage,$(1),eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,$(1),eco_route,env THREADS=$(ROUTE_THREADS) flow/eco_route.sh)
 
 $(call stamp_rule,$(1),image,flow/image.tcl $(SESSION_FILES) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/place.odb)
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/image.inputs

@@ -1,6 +1,7 @@
 # Timing ECO on the routed database: time both corners on the route's
-# extracted parasitics, repair what misses, and route the touched nets again
-# in detail. A level that meets timing after routing passes through unchanged.
+# extracted parasitics, repair what misses, and hand the touched nets to
+# flow/eco_route.tcl, which routes them in a session of its own. A level that
+# meets timing after routing passes through unchanged.
 source flow/open.tcl
 read_db $results/route.odb
 set block [ord::get_db_block]
@@ -21,25 +22,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 report_stage_timing route
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
-proc electrical_misses {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-}
+source flow/eco_checks.tcl
 set electrical_before [electrical_misses]
 puts "Slew and capacitance misses after route: $electrical_before"
-
-# Clock pins over the clock-path slew limit of the specification, which the
-# tree is built to meet at SS
-set clock_slew_limit_ps 60
-proc clock_slew_misses {} {
-  global clock_slew_limit_ps
-  set misses {}
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > $clock_slew_limit_ps} {
-      lappend misses $pin
-    }
-  }
-  return $misses
-}
 set clock_before [llength [clock_slew_misses]]
 puts "Clock pins over $clock_slew_limit_ps ps of slew after route: $clock_before"
 
@@ -182,65 +167,22 @@ if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0 && $clock
   puts "ECO touched [llength $touched_insts] instances; $rerouted more nets lose their wires, $unwired nets to route"
   global_route -end_incremental -congestion_report_file $results/congestion_eco.rpt
 
-  # Route the touched nets in detail and fix what the first route left, in
-  # the route stage's passes
-  set_thread_count $::env(THREADS)
-  set route_log $results/eco_route_attempt.log
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeFileBegin $route_log
-    set failed [catch {
-      detailed_route \
-        -output_drc $eco_drc \
-        -droute_end_iter [dict get {bwe_slice 64 indigirka_bwe 7} $level] \
-        -verbose 1
-    } message]
-    utl::teeFileEnd
-    if {!$failed} {
-      break
-    }
-
-    # Take the wires off a net whose pin lost its access point, and route
-    # again. On the top, a later pass stopped with DRT-1231 on the scan
-    # enable of a register that the repair had not touched.
-    set handle [open $route_log r]
-    set text [read $handle]
-    close $handle
-    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
-      error "detailed route failed: $message"
-    }
-    set separator [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
-    set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "Detailed route attempt $attempt stopped at $pin_name without an access point: net [$net getName] loses its wires"
-  }
+  # Hand the repaired level to the routing session with the figures before
+  # the ECO, and clear the nets that an earlier routing attempt unwired
+  write_db $results/eco_repaired.odb
+  set handle [open $results/eco_before.figures w]
+  puts $handle [list setup $setup_before hold $hold_before electrical $electrical_before \
+    clock $clock_before router $route_violations]
+  close $handle
+  file delete -force $results/eco_unwired.nets
+  puts "Wrote $results/eco_repaired.odb for the ECO's detailed route"
 }
 
-# Keep the database before the extraction below rewrites its wires
-check_antennas -report_file $results/eco_antenna.rpt
-report_level_figures eco
-save_stage eco
-
-# Extract the changed level and report its routed timing
-if {$repaired} {
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $results/eco_extracted.spef
-  foreach corner $corners {
-    read_spef -corner $corner $results/eco_extracted.spef
-  }
+# A level that needs no ECO is its own result
+if {!$repaired} {
+  check_antennas -report_file $results/eco_antenna.rpt
+  report_level_figures eco
+  save_stage eco
+  report_stage_timing eco
+  file delete -force $results/eco_repaired.odb
 }
-report_stage_timing eco
-# The router writes its report even when it is empty; a missing one is an error
-set handle [open $eco_drc r]
-set violations [regexp -all -line {^violation type} [read $handle]]
-close $handle
-puts [format "ECO: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, slew and capacitance misses %d -> %d, clock pins over %d ps %d -> %d, router violations %d -> %d" \
-  $setup_before [expr {[sta::worst_slack_cmd max] * 1e12}] \
-  $hold_before [expr {[sta::worst_slack_cmd min] * 1e12}] \
-  $electrical_before [electrical_misses] $clock_slew_limit_ps $clock_before [llength [clock_slew_misses]] \
-  $route_violations $violations]
