@@ -183,9 +183,30 @@ marks a stage that the run did not reach.
      - 78, all M3 against the rail stacks
      - 7,878
      - route.rst
+   * - the same through its ECO, clock slew buffers, one DRT-1231 retry
+       in the repair's session
+     - ``indigirka_bwe``
+     - ECO, finish, GDS and views under ``make``
+     - -0.4 (ECO)
+     - -0.4 (ECO)
+     - -6.6 (FF, ECO)
+     - \-
+     - 1,982 in the router's report, 49 in ``signoff``
+     - 7,883
+     - route.rst
+   * - complete sign-off of that top
+     - ``indigirka_bwe``
+     - ``signoff run``, eight jobs
+     - -0.4 (SS)
+     - -0.4 (SS)
+     - -6.6 (FF)
+     - \-
+     - 49 routing, 2 LVS shorts, no deck marker
+     - 7,883
+     - route.rst
 
 The first synthesis and the choice of TAIL_BANKS are in sizing.rst. The
 study of the top's grid, on a model, is in grid.rst. The
 pictures ``bwe_slice_place.png`` and ``indigirka_bwe_place.png`` show both
 levels after detailed placement, ``bwe_slice_final.png`` the routed slice
-and ``indigirka_bwe_final.png`` the rebuilt top, routed, without its ECO.
+and ``indigirka_bwe_final.png`` the top after its ECO, as ``make`` builds it.

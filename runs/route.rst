@@ -816,3 +816,96 @@ one of ``drc`` and ``lvs`` (six jobs).
      - no V6.S.1-2-3 marker (77,623 before); 21 V7 cuts not inside M7 and
        M8 (V7.AUX.1) from (37.90, 92.91) um, over a staging memory, where
        the memories' own M7 straps meet the core grid's M8
+
+The rebuilt top through its ECO
+-------------------------------
+
+Three changes came before the ECO ran on the rebuilt top, each from the
+partial reading above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Finding
+     - Result
+   * - the ECO hangs clock pins over 60 ps of slew at SS on a buffer
+       halfway between their driver and them
+     - a far TAP register at 96.7 ps at SS (90.5 ps at TT) at the end of
+       a routed tck leaf of 34 um, and six registers on the TAP's inverted
+       clock at 71.9 ps
+     - 2 buffers, and no clock pin over 60 ps after the ECO's route;
+       the ``clocks`` check passes
+   * - the finish stage removes grid vias whose cuts overhang their metal
+     - 21 V7.AUX.1 cuts: where a staging memory's M7 strap ends 31 nm
+       inside a core M8 strap, pdngen put one row of 32 nm V7 cuts, whose
+       via has an enclosure of -1 nm on M8
+     - 3 vias removed; ``drc`` finds no marker on its 427 windows
+   * - ``scan.sdc`` bounds ``scan_in`` to the reg_clk SI pins at one
+       reg_clk period
+     - setup -32.1 ps on 8 paths: the port's input delay counts from the
+       registers' mean clock arrival (686 ps at SS), which
+       ``-ignore_clock_latency`` does not take off a port, so the core
+       period left the port 20 ps
+     - 2,792 ps of slack on the earlier layout; no scan path misses in
+       the complete run
+
+The flow reads ``scan_in`` with a setup false path of its own, so the SDC
+change does not alter what the flow repairs. Its stage stamps still count
+every SDC of the level, so ``make`` takes the top's stages as changed from
+the floorplan on.
+
+``make top-gds top-views`` (ROUTE_THREADS=14) then ran the ECO stage, finish,
+GDS and views on the route stage's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - read of the routed top
+     - setup -25.8 ps (TNS -113.8 ps), hold -4.8 ps, 283 slew misses, 7
+       clock pins over 60 ps
+   * - repair
+     - 2 clock buffers; ``repair_design`` found 256 slew violations,
+       resized 127 cells and put 18 buffers into 175 nets; setup repair
+       swapped one cell's Vt; hold repair added 16 buffers. 164 instances
+       changed and 326 nets were left to route.
+   * - detailed route, first attempt
+     - stopped in pass 0 at 80% (1,931 violations) with ``[ERROR
+       DRT-1231] Pin u_output_stage.g_entry\[11\].entry_q\[222\]_reg/SE
+       does not have access point``, on a scan enable net (net7682) that
+       the repair had not touched
+   * - detailed route, second attempt in the same session
+     - 4,409 / 2,172 / 2,128 / 2,010 / 1,993 / 1,989 / 1,988 / 1,982
+       violations after passes 0 to 7, against 727 at 10% of the first
+       attempt's pass 0
+   * - after the ECO
+     - setup -0.4 ps, hold -6.6 ps, 149 slew misses, no clock pin over
+       60 ps, 56,674 cells
+   * - finish
+     - 3 grid vias removed; setup -0.4 ps at SS, hold 5.9 ps at SS and
+       -6.6 ps at FF
+
+The second attempt started from about 1,900 more violations than the
+first, although it had only one net more to route, and it did not
+converge. The router kept state from the failed call. The ECO stage now
+routes in sessions of its own (``flow/eco_route.tcl``, driven by
+``flow/eco_route.sh``): the repair session writes ``eco_repaired.odb``, and
+each attempt reads it afresh, takes the wires off every net listed by an
+earlier attempt's DRT-1231, and routes. A stopped attempt lists its net
+and ends, and the script starts the next one, three at most. On the slice
+the repair session and the routing session's read and first pass ran as
+they should; that run was stopped at 30% of pass 0 to leave the memory to
+the top's sign-off run. The new stage has not run on the top.
+
+Most of the router's 1,982 markers lie in the west strip, on the long
+nets from the dispatcher to the slices' west pins whose drivers the slew
+repair resized (net4541 alone has 145). ``signoff``, reading the layout
+itself, finds 49 routing violations, all on M3 where signals cross a rail
+stack's M3 landing in the west strip, and two shorts in LVS.
+
+The complete sign-off run (eight jobs, ``--record``, 88 minutes, while CI
+and the own checks ran beside it) ended SIGNOFF FAIL on ``drc`` alone, which
+failed only on its own pending row: the deck found no marker on the 427
+windows that it drew, where the row had expected the router's violations.

@@ -12,41 +12,50 @@ The design is **not signed off**. The slice, `bwe_slice`, is routed to GDS
 with no detailed-routing violation. Its latest complete `signoff` run is
 SIGNOFF OPEN on three checks (slack by 7.1 ps, port skew, port buffers),
 each listed with its figure in `signoff/pending`, and its figures are in
-`runs/signoff.csv`. The top level was rebuilt on a new power grid, with
-bumps on the strap crossings, spaced V6 cuts, a notch within the channel
-limit, a bounded scan crossing and a split TAP clock leaf. It is routed in
-detail to 78 violations, all M3 against the supply via stacks. Its ECO
-stage, which repairs slew and timing on the routed database, has not run
-on this build, so `make` has not yet made its final database. A scratch
-finish and GDS of its routed database read a static drop of 1.66% on VDD
-and 1.33% on VSS against 1.8% in `signoff`, setup -32.1 ps on 8 scan
-paths, hold -4.8 ps, 283 slew misses at SS and one TAP clock pin at
-90.5 ps of slew at TT against 60 ps (`runs/route.rst`). The
-top has no complete `signoff` run on this build. The RTL is not frozen
-yet.
+`runs/signoff.csv`. The top level, rebuilt on a new power grid, went
+through its ECO, finish, GDS and views under `make`. Its complete
+`signoff` run passes the static drop (1.65%), the clock checks, DRC and
+every constraint check, and is open on routing (49 M3 violations where
+signals cross the rail stacks' M3 landings), LVS (two of those shorts),
+slack (setup -0.4 ps, hold -6.6 ps, one endpoint each), slew (149 pins)
+and the slice's open run (`runs/route.rst`). The ECO's router left 1,982
+markers after a retry in the session where its first attempt had
+stopped; the ECO now routes each attempt in a session of its own, which
+has not yet run on the top. Flat timing across the hierarchy misses hold
+by 34.3 ps at SS, where slice 1 is clocked 43 ps before the other slices.
+The RTL is frozen at commit f032879.
 
-![Top level on the new grid, routed, without its ECO](runs/indigirka_bwe_final.png)
+![Top level after its ECO, as make builds it](runs/indigirka_bwe_final.png)
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns | slice routed WNS -7.1 ps (5 endpoints); rebuilt top routed without its ECO -32.1 ps on 8 scan paths into reg_clk SI pins, no other miss; flat -23.8 ps on the top before the rebuild | `signoff run` of the slice, partial `signoff run` of the rebuilt top, `scripts/flat_timing.tcl`, `runs/route.rst` |
-| hold, FF 0.77 V 0 C | 0 ps | slice routed -0.4 ps (one endpoint); rebuilt top routed without its ECO -4.8 ps (2 endpoints); flat -0.4 ps at FF and -8.8 ps at SS on the top before the rebuild | `signoff run` of the slice, partial `signoff run` of the rebuilt top, `scripts/flat_timing.tcl`, `runs/route.rst` |
+| core clock, SS 0.63 V 100 C | 1.176 ns | slice WNS -7.1 ps (5 endpoints); top -0.4 ps (1 endpoint, in the merge tree); flat -12.9 ps (m_axis_tready to the output stage) | complete `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
+| hold, FF 0.77 V 0 C | 0 ps | slice -0.4 ps (one endpoint); top -6.6 ps at FF and -1.6 ps at TT (one scan hop); flat -17.7 ps at FF and -34.3 ps at SS (slice 1's readout into the merge tree) | complete `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
 | edge throughput | at least 1.99 beats per cycle | 2.000 | bench `test=workload` |
 | merge and drain per tile | at most 1,600 cycles | 1,265 | bench `test=tile` |
-| BIST session | at most 50,000 cycles | 18,061 (RTL, and the placed netlists); the session also passes on the routed top's netlist before the rebuild | bench `test=bist`, `scripts/netlist_sim.py bist` |
+| BIST session | at most 50,000 cycles | 18,061 (RTL, and the final netlist of the top with its slices) | bench `test=bist`, `scripts/netlist_sim.py bist` |
 | slice cells | about 27,000 planned, at most 81,000 synthesized | 54,279 synthesized, 65,892 routed | `runs/sizing.rst`, `runs/route.rst` |
-| top own cells | about 16,000 planned, at most 48,000 synthesized | 39,384 synthesized, 56,638 routed on the rebuilt top (11,059 hold buffers after the clock tree) | `runs/sizing.rst`, `runs/route.rst` |
+| top own cells | about 16,000 planned, at most 48,000 synthesized | 39,384 synthesized, 56,674 after the ECO (11,059 hold buffers after the clock tree) | `runs/sizing.rst`, `runs/route.rst` |
 | slice starting utilisation | 53% | 52.97% at floorplan, 57.4% routed | `scripts/check_level.tcl` on the routed slice |
-| SLVT share | at most 28% of cells | slice 4.1% routed, rebuilt top 3.16% routed | `scripts/check_level.tcl` |
-| scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops; top 16 chains of 2,587 to 2,589, every chain shifted through, on the routed top before the rebuild | `scripts/scan_chains.tcl`, `scripts/netlist_sim.py shift` |
-| detailed-routing violations | 0 | slice 0; rebuilt top 78 after eight passes, all M3 against the supply via stacks | `runs/route.rst` |
-| static IR drop | 1.8% top, 0.6% slice | slice within its limit (ir check passes, 30.5 mW); rebuilt top 1.66% on VDD and 1.33% on VSS (11.4% and 24.0% on the grid before) | `signoff run` of the slice, partial `signoff run` of the rebuilt top, `runs/grid.rst` |
-| DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass; rebuilt top: LVS finds the router's two M3 shorts, DRC finds no V6 spacing (77,623 before) and 21 V7 cuts outside M7 over a staging memory | `signoff run` of the slice, partial `signoff run` of the rebuilt top |
+| SLVT share | at most 28% of cells | slice 4.1% routed, top 3.18% after the ECO | `scripts/check_level.tcl` |
+| scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops; top 16 chains of 2,587 to 2,589, every chain shifted through on the final netlist | `scripts/scan_chains.tcl`, `scripts/netlist_sim.py shift` |
+| detailed-routing violations | 0 | slice 0; top 49 in `signoff` (all M3 against the rail stacks' landings), 1,982 in the ECO router's own report | complete `signoff run` of the top, `runs/route.rst` |
+| static IR drop | 1.8% top, 0.6% slice | slice within its limit (ir check passes, 30.5 mW); top 1.65% on VDD and 1.33% on VSS | complete `signoff run` of each level, `runs/grid.rst` |
+| DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass; top: the deck finds no marker on its 427 windows, LVS finds two M3 shorts, OpenROAD's antenna check finds none (`signoff` has no ASAP7 antenna rules) | complete `signoff run` of each level |
 
 The bench figures come from `signoff run signoff/indigirka_bwe.toml --only
 lock,design,bench` on the RTL (Verilator), where all ten runs pass.
+
+## RTL freeze
+
+The RTL in `rtl/` is frozen at commit f032879, the last change to it, which
+loads the output register by enable (its reason is in `runs/route.rst`).
+Both levels have a complete `signoff` run on that RTL, and their open items
+lie in the layout, the clock tree and the constraints. A later change to
+`rtl/` needs a reason from a report, a review or a failing test, and is
+listed in this section with its commit.
 
 ## Using the repository
 
@@ -69,7 +78,7 @@ floorplan in `tests/cases/`.
 | `make mutants` | the top's mutant run, left out of CI because Yosys's read of the flattened top once stopped and once stalled for over an hour (27 of 30 caught, 26 needed) |
 | `make all` | both levels synthesized, floorplanned, with power grid, placed, with scan chains, the slice's clock tree, pictures and timing reports; the top is placed against the slice's hand-off views, so this first routes the slice |
 | `make slice-route`, `make top-route` | one level through clock tree, global routing and detailed routing |
-| `make slice-eco`, `make top-eco` | the ECO on the routed level: extraction in a session of its own (`flow/extract.tcl`), then slew, capacitance, setup and hold repair where they miss, and detailed routing of what repair touched and what the route left (`flow/eco.tcl`); finish reads its database |
+| `make slice-eco`, `make top-eco` | the ECO on the routed level: extraction in a session of its own (`flow/extract.tcl`), then clock slew, slew, capacitance, setup and hold repair where they miss (`flow/eco.tcl`), and detailed routing of what repair touched and what the route left, each attempt in a session of its own (`flow/eco_route.sh`); finish reads its database |
 | `make slice-gds slice-views` | the slice filled, extracted and streamed, and its hand-off views in `build/bwe_slice/views/` (LEF, Liberty at SS, TT and FF, each written in its own session, netlist, SPEF, SDC) |
 | `make signoff` | both levels rebuilt to GDS and views, the complete `signoff` run of the slice and then the top, and the own checks below; it takes hours |
 | `make checks` | the own checks: `fourstate`, `scan-shift` (after `scan-chains`), `bist-netlist`, `level-checks`, `clock-levels`, `flat-timing`, each with a damaged case that must fail |
