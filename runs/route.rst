@@ -909,3 +909,39 @@ The complete sign-off run (eight jobs, ``--record``, 88 minutes, while CI
 and the own checks ran beside it) ended SIGNOFF FAIL on ``drc`` alone, which
 failed only on its own pending row: the deck found no marker on the 427
 windows that it drew, where the row had expected the router's violations.
+
+``make checks`` ran on the same layout and netlist, with the slice's
+databases and views held as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the top after its ECO
+   * - scan chains and shift
+     - 16 chains of 2,587 to 2,589 flops; every chain shifts through on the
+       final netlist, and the bypassed flop fails as it must
+   * - BIST on the final netlist
+     - passes in 18,061 cycles
+   * - four-state reset run
+     - 6 control outputs known in all 3,743 samples after reset
+   * - level check
+     - every item passes; SLVT 3.18%, channels within 12 um
+   * - clock levels at SS
+     - 149.8 ps of skew over all flops; slice 1's clock pin at 404.6 ps
+       against 438.2 to 447.2 ps at the other slices, and its flops 8.0 ps
+       before the top's median where the others are 25.9 to 34.9 ps after
+   * - flat timing
+     - all 8 sessions fail: setup -12.9 ps at SS (``m_axis_tready`` to the
+       output stage), hold -34.3 ps at SS and -17.7 ps at FF (slice 1's
+       readout to the merge tree's receive lanes), shift hold -9.5 ps at
+       SS and -7.8 ps at FF
+
+The flat hold miss is not seen at the top with the slice's Liberty. For
+``rdo_out_merge[78]`` the SS view gives 364 to 374 ps from core_clk,
+where flat timing reads 287 ps from the slice's clock pin to that pin: its
+flop is one of the slice's earliest, and the view's single arc does not
+keep the early clock. The receive lanes are clocked late (724 ps), so the
+top's hold repair, which reads the view, left 34 ps. Hold repair of the
+top against flat timing, or against a view that keeps the earliest clock
+arrival, is the next step, together with the slice 1 trunk.
