@@ -939,9 +939,10 @@ databases and views held as they are.
 
 The flat hold miss is not seen at the top with the slice's Liberty. For
 ``rdo_out_merge[78]`` the SS view gives 364 to 374 ps from core_clk,
-where flat timing reads 287 ps from the slice's clock pin to that pin: its
-flop is one of the slice's earliest, and the view's single arc does not
-keep the early clock. The receive lanes are clocked late (724 ps), so the
+where flat timing reads 287 ps from the slice's clock pin to that pin.
+Its flop is clocked 185 ps after the slice's clock pin, against a median
+of 228 ps, so the view's arc, 77 to 87 ps longer, does not follow that
+flop's early clock. The receive lanes are clocked late (724 ps), so the
 top's hold repair, which reads the view, left 34 ps. Hold repair of the
 top against flat timing, or against a view that keeps the earliest clock
 arrival, is the next step, together with the slice 1 trunk.
