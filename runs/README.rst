@@ -204,6 +204,16 @@ marks a stage that the run did not reach.
      - 49 routing, 2 LVS shorts, no deck marker
      - 7,883
      - route.rst
+   * - the same run again, with the drc row removed
+     - ``indigirka_bwe``
+     - ``signoff run``, eight jobs; ``mutants`` stopped in Yosys
+     - -0.4 (SS)
+     - -0.4 (SS)
+     - -6.6 (FF)
+     - \-
+     - 49 routing, 2 LVS shorts, drc passes
+     - 7,883
+     - route.rst
 
 The first synthesis and the choice of TAIL_BANKS are in sizing.rst. The
 study of the top's grid, on a model, is in grid.rst. The

@@ -946,3 +946,13 @@ flop's early clock. The receive lanes are clocked late (724 ps), so the
 top's hold repair, which reads the view, left 34 ps. Hold repair of the
 top against flat timing, or against a view that keeps the earliest clock
 arrival, is the next step, together with the slice 1 trunk.
+
+A second complete run (eight jobs, ``--record``, 81 minutes), with the
+``drc`` row removed, passes ``drc`` (3 of 3 items) and gives the same
+figures in every other check. It ended SIGNOFF FAIL on ``mutants`` alone:
+Yosys's read of the flattened top stopped at its OPT_CLEAN pass a minute
+in, without an error line, the fault that keeps the top's mutant run out
+of CI. The first run had passed ``mutants`` on the same RTL (90% of
+mutants and of control mutants caught). Between the two runs every check
+has passed or is open with its row in ``signoff/pending``, but neither run
+alone is SIGNOFF OPEN.

@@ -13,9 +13,12 @@ with no detailed-routing violation. Its latest complete `signoff` run is
 SIGNOFF OPEN on three checks (slack by 7.1 ps, port skew, port buffers),
 each listed with its figure in `signoff/pending`, and its figures are in
 `runs/signoff.csv`. The top level, rebuilt on a new power grid, went
-through its ECO, finish, GDS and views under `make`. Its complete
-`signoff` run passes the static drop (1.65%), the clock checks, DRC and
-every constraint check, and is open on routing (49 M3 violations where
+through its ECO, finish, GDS and views under `make`. Two complete
+`signoff` runs pass the static drop (1.65%), the clock checks and every
+constraint check. The first failed only on a stale pending row for DRC,
+and the second passes DRC and failed only on the mutant run, where Yosys's
+read of the flattened top stopped (the first run had passed it). Both are
+open on routing (49 M3 violations where
 signals cross the rail stacks' M3 landings), LVS (two of those shorts),
 slack (setup -0.4 ps, hold -6.6 ps, one endpoint each), slew (149 pins)
 and the slice's open run (`runs/route.rst`). The ECO's router left 1,982
