@@ -214,6 +214,16 @@ marks a stage that the run did not reach.
      - 49 routing, 2 LVS shorts, drc passes
      - 7,883
      - route.rst
+   * - the same run a third time, pending rows as they stand
+     - ``indigirka_bwe``
+     - ``signoff run``, eight jobs, SIGNOFF OPEN
+     - -0.4 (SS)
+     - -0.4 (SS)
+     - -6.6 (FF)
+     - \-
+     - 49 routing, 2 LVS shorts, drc passes
+     - 7,883
+     - route.rst
 
 The first synthesis and the choice of TAIL_BANKS are in sizing.rst. The
 study of the top's grid, on a model, is in grid.rst. The

@@ -956,3 +956,11 @@ of CI. The first run had passed ``mutants`` on the same RTL (90% of
 mutants and of control mutants caught). Between the two runs every check
 has passed or is open with its row in ``signoff/pending``, but neither run
 alone is SIGNOFF OPEN.
+
+A third complete run (eight jobs, ``--record``, 76 minutes), on the same
+layout and with the pending rows as they stand, ended SIGNOFF OPEN. It
+passes 24 checks, ``drc`` and ``mutants`` among them (90% of mutants and of
+control mutants caught), and is open on routing, lvs, slack, electrical
+and levels, each with its row in ``signoff/pending`` and the same figures
+as the first two runs. It is the top's complete run of record, and its
+figures equal those already in ``runs/signoff.csv``.

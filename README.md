@@ -13,16 +13,14 @@ with no detailed-routing violation. Its latest complete `signoff` run is
 SIGNOFF OPEN on three checks (slack by 7.1 ps, port skew, port buffers),
 each listed with its figure in `signoff/pending`, and its figures are in
 `runs/signoff.csv`. The top level, rebuilt on a new power grid, went
-through its ECO, finish, GDS and views under `make`. Two complete
-`signoff` runs pass the static drop (1.65%), the clock checks and every
-constraint check. The first failed only on a stale pending row for DRC,
-and the second passes DRC and failed only on the mutant run, where Yosys's
-read of the flattened top stopped (the first run had passed it). Both are
-open on routing (49 M3 violations where
-signals cross the rail stacks' M3 landings), LVS (two of those shorts),
-slack (setup -0.4 ps, hold -6.6 ps, one endpoint each), slew (149 pins)
-and the slice's open run (`runs/route.rst`). The ECO's router left 1,982
-markers after a retry in the session where its first attempt had
+through its ECO, finish, GDS and views under `make`. Its latest complete
+`signoff` run is SIGNOFF OPEN: it passes 24 checks, among them the static
+drop (1.65%), the clock checks, every constraint check, DRC and the mutant
+run, and is open on routing (49 M3 violations where signals cross the rail
+stacks' M3 landings), LVS (two of those shorts), slack (setup -0.4 ps,
+hold -6.6 ps, one endpoint each), slew (149 pins) and the slice's open run,
+each listed with its figure in `signoff/pending` (`runs/route.rst`). The
+ECO's router left 1,982 markers after a retry in the session where its first attempt had
 stopped; the ECO now routes each attempt in a session of its own, which
 has not yet run on the top. Flat timing across the hierarchy misses hold
 by 34.3 ps at SS, where slice 1 is clocked 43 ps before the other slices.
