@@ -9,23 +9,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # Estimate the tree's wires on M5, where it is routed, rather than at the kit's mean
 set_wire_rc -clock -layer M5
 
-# Return a hardened block's clock insertion at SS, midway between the earliest
-# and latest register, as its Liberty states it for one clock pin
-proc block_insertion {master pin} {
-  foreach lib [block_libs SS] {
-    if {![string match *$master* $lib]} {
-      continue
-    }
-    set handle [open $lib r]
-    set text [read $handle]
-    close $handle
-    set pattern {clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}
-    if {[regexp [format {pin\("%s"\).*?%s.*?%s} $pin $pattern $pattern] $text -> early late]} {
-      return [expr {($early + $late) / 2.0}]
-    }
-  }
-  return 0.0
-}
+# The hardened blocks' clock procedures
+source flow/block_clocks.tcl
 
 # Take the macros' clock pins off the tree builder's macro tree. It clocked the
 # SRAMs well before the flops around them and gave the hardened blocks long
@@ -694,6 +679,85 @@ if {$even_out_ps ne ""} {
       }
     }
     puts [format "Flops of %s at SS, 5th, 50th and 95th percentile: %.1f %.1f %.1f ps" $port {*}[arrival_spread $port]]
+  }
+}
+
+# Return the registers on port paths, leaving out the ports whose names match
+# a pattern in skip, as the test ports, which the mission modes hold still
+proc port_registers {skip} {
+  set registers {}
+  foreach cell [all_registers -edge_triggered -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set inputs {}
+  set outputs {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[lsearch -glob $skip $name] >= 0} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set found {}
+  set cells [concat \
+    [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {[dict exists $registers $name]} {
+      dict set found $name $cell
+    }
+  }
+  return [dict values $found]
+}
+
+# Bring the registers on port paths near the mean of their clock's flops
+# (cts_port_register_tolerance_ps). Sign-off holds them within 5% of the
+# period of that mean, the point from which the port budgets count. In the
+# slice, whose ungated flops run ahead of the gated ones, a readout register
+# was clocked 70.7 ps ahead of the mean after routing, against 58.8 ps. Each
+# register more than the tolerance ahead gets delay buffers of about 25 ps at
+# its own clock pin, so that no other flop moves.
+if {[info exists cts_port_register_tolerance_ps]} {
+  set means [flop_arrivals]
+  set registers [port_registers $cts_port_register_skip]
+  set early {}
+  foreach cell $registers {
+    foreach pin [get_pins -of_objects $cell] {
+      if {![get_property $pin is_register_clock]} {
+        continue
+      }
+      set root [clock_root [sta::sta_to_db_pin $pin]]
+      if {[llength $root] != 2} {
+        continue
+      }
+      set mean [dict get $means [lindex $root 0] all]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival < $mean - $cts_port_register_tolerance_ps} {
+        lappend early [list $pin $arrival $mean]
+      }
+    }
+  }
+
+  # Delay each to about half the tolerance ahead of the mean
+  foreach entry $early {
+    lassign $entry pin arrival mean
+    set count [expr {max(1, round(($mean - $cts_port_register_tolerance_ps / 2.0 - $arrival) / 25.0))}]
+    insert_pads [sta::sta_to_db_pin $pin] $count
+  }
+  estimate_parasitics -placement
+  set before [lmap entry $early {lindex $entry 1}]
+  set after [lmap entry $early {get_property [lindex $entry 0] arrival_max_rise}]
+  if {[llength $early] > 0} {
+    puts [format "Delayed %d of %d port registers, clocked from %.1f to %.1f ps, to %.1f to %.1f ps" \
+      [llength $early] [llength $registers] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+      [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+  } else {
+    puts "No port register of [llength $registers] is clocked more than $cts_port_register_tolerance_ps ps ahead"
   }
 }
 

@@ -27,6 +27,13 @@ set electrical_before [electrical_misses]
 puts "Slew and capacitance misses after route: $electrical_before"
 set clock_before [llength [clock_slew_misses]]
 puts "Clock pins over $clock_slew_limit_ps ps of slew after route: $clock_before"
+set block_clock_plan {}
+set block_clock_buffers 0
+if {[info exists eco_balance_block_master]} {
+  source flow/block_clocks.tcl
+  set block_clock_plan [block_clock_plan $eco_balance_block_master]
+  set block_clock_buffers [plan_buffers $block_clock_plan]
+}
 
 # Each instance's master and place, and each net's pins, to find what the repair touched
 proc snapshot {block} {
@@ -65,14 +72,20 @@ close $handle
 set eco_drc $results/eco_drc.rpt
 file delete -force $eco_drc
 set repaired 0
-if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0 && $clock_before == 0 && $route_violations == 0} {
-  puts [format "Routed timing met (setup %.1f ps, hold %.1f ps) with no slew, capacitance, clock slew or router violation: no ECO" \
+if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0 && $clock_before == 0 && $route_violations == 0 \
+    && $block_clock_buffers == 0} {
+  puts [format "Routed timing met (setup %.1f ps, hold %.1f ps) with no slew, capacitance, clock slew, block clock or router miss: no ECO" \
     $setup_before $hold_before]
   file copy -force $results/route_drc.rpt $eco_drc
 } else {
   set repaired 1
   lassign [snapshot $block] insts_before nets_before
   global_route -start_incremental
+
+  # Bring the blocks' clock pins together on the extracted wires, ahead of the repairs
+  if {$block_clock_buffers > 0} {
+    puts "Added [balance_block_clocks $block_clock_plan] clock delay buffers ahead of the blocks"
+  }
 
   # Hang the clock pins over the limit on a buffer halfway between their
   # driver and them. On the top, a far TAP register read 97 ps at the end of
@@ -113,7 +126,9 @@ if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0 && $clock
   # 279 pins of long nets between the slices' west edges, up to 498 ps
   # against 320 ps, which the global route's estimate had not shown
   repair_design
-  repair_timing -setup -setup_margin 0
+  # Repair setup with a margin: the slice's complete sign-off run read 7.1 ps
+  # less setup slack than the flow had left on its layout
+  repair_timing -setup -setup_margin 10
   repair_timing -hold -hold_margin 5
 
   # Legalise only the new and resized cells: every unchanged cell is locked meanwhile

@@ -964,3 +964,96 @@ control mutants caught), and is open on routing, lvs, slack, electrical
 and levels, each with its row in ``signoff/pending`` and the same figures
 as the first two runs. It is the top's complete run of record, and its
 figures equal those already in ``runs/signoff.csv``.
+
+Clock balance across the levels, and the slice's port registers
+===============================================================
+
+Flat timing had missed hold by 34.3 ps where slice 1's readout meets the
+merge tree, and the slice's complete run had one port register 70.7 ps
+ahead of its clock's mean. This pass looked for the cause of each and
+changed the flow. Neither level has yet been rebuilt through all of it.
+
+Slice 1's trunk
+---------------
+
+The clock tree stage balances the four slices' trunks on wire estimates
+from placement, and its log put their registers within 8 ps of each other
+(684.4 to 692.5 ps at SS). On the routed and extracted top the slices'
+clock pins read as below, in the flow's own timing of the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Trunk, port to its last buffer
+     - Delay buffers at its end
+     - Clock pin at SS
+   * - 0
+     - about 145 um
+     - 9
+     - 466.6 ps
+   * - 1
+     - about 300 um
+     - 6
+     - 422.3 ps
+   * - 2
+     - about 480 um
+     - 3
+     - 467.6 ps
+   * - 3
+     - about 670 um
+     - none
+     - 458.5 ps
+
+Slice 1's trunk wire took 0.39 ps a micron after extraction, against 0.50
+to 0.55 ps on the other three, so its pin came 43 ps early. The estimate
+cannot see such a difference, and the top's hold repair reads the slice's
+Liberty, whose single arc per output follows the slice's late registers.
+
+``flow/block_clocks.tcl`` now measures the blocks' clock pins in the ECO,
+on the extracted wires, and puts delay buffers (BUFx4) ahead of the last
+buffer of each early trunk until its pin is nearest the latest one. Each
+buffer is taken at the mean delay of the trunks' existing delay buffers,
+29.2 ps. On the final database of the top above, the plan is two buffers
+ahead of slice 1, which move its pin to 472.8 ps in the flow's timing
+before the ECO's route (the other three stay at 458.5 to 467.6 ps).
+
+The same balance at global routing, ahead of the repairs, did not serve.
+A trial (the previous slice views held) whose global route also held back
+0.6 of M2 and M3 in a band 20 um wide along the west edge left 28
+overflows (M4 15, M6 11, M2 2) and 762,821 um of wire, against none and
+676,493 um before. Its estimate put the slices' pins at 462.8, 492.8,
+577.5 and 565.0 ps and asked for seven buffers, and its setup read
+-1,986 ps, on a net that the detours had made 2.6 ns long. The band and
+the balance at global routing were both dropped, and the balance runs in
+the ECO only.
+
+The ECO on the top, in sessions of their own
+--------------------------------------------
+
+The ECO ran once more on the top's route stage database, in a scratch
+folder, with the new balance and a setup margin of 10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - repair
+     - two delay buffers ahead of slice 1, two clock slew buffers;
+       ``repair_design`` resized 127 cells and added 18 buffers; setup
+       repair resized 45 cells (44 of them a Vt swap); 16 hold buffers;
+       410 nets to route
+   * - routing attempt 1
+     - stopped with DRT-1231 on
+       ``u_output_stage.g_entry[11].entry_q[222]_reg/SE`` near the end of
+       pass 0, after about 50 minutes, as in the previous ECO; its net,
+       net7682, was listed
+   * - routing attempt 2, a new session with net7682 unwired
+     - pass 0 finished with 2,780 violations in 34 minutes; pass 1 reached
+       1,359 at half way, when the kernel stopped the session for memory
+       (24 GB), since the slice's router (20.6 GB) ran beside it
+
+So a fresh session does get past the pin that stops the first, but the
+ECO's route on the top has not yet finished. Its route and the slice's
+must not run side by side.

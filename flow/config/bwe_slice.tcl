@@ -39,8 +39,13 @@ set scan_clocks {core_clk}
 set scan_chains 4
 set scan_band_um 10
 
-# placement
+# placement, with a buffer at each port: sign-off found 35 ports that met logic straight
 set place_density 0.60
+set buffer_level_ports 1
+
+# clock tree: registers on port paths within 30 ps of the mean of all flops
+set cts_port_register_tolerance_ps 30
+set cts_port_register_skip {scan_en test_mode scan_in* scan_out*}
 
 # routing
 set min_routing_layer M2

@@ -61,5 +61,11 @@ set max_routing_layer M7
 set cts_far_of_master bwe_slice
 set cts_cut_delay_chains 0
 set cts_balance_blocks 1
+# and balanced again in the ECO on the extracted wires, by delay buffers
+# ahead of each slice. The global route's estimate did not serve: on a
+# trial whose route left 28 overflows it put slices 2 and 3 at 565 and
+# 578 ps and slice 1 at 493 ps, where the extracted route of the layout
+# before read 458, 468 and 423 ps.
+set eco_balance_block_master bwe_slice
 # and a tck leaf whose flops spread over 50 um is split in two
 set cts_leaf_span_um {tck 50}

@@ -26,6 +26,13 @@ has not yet run on the top. Flat timing across the hierarchy misses hold
 by 34.3 ps at SS, where slice 1 is clocked 43 ps before the other slices.
 The RTL is frozen at commit f032879.
 
+The flow has changed since those layouts, for the misses above: the slice
+buffers every port and clocks its port registers near its clock's mean,
+global routing repairs slew with a margin, and the ECO brings the slices'
+clock pins together and repairs setup with a margin (`runs/route.rst`).
+Neither level has yet been rebuilt through all of it, so `make` now
+rebuilds both.
+
 ![Top level after its ECO, as make builds it](runs/indigirka_bwe_final.png)
 
 ## Targets and results
@@ -79,7 +86,7 @@ floorplan in `tests/cases/`.
 | `make mutants` | the top's mutant run, left out of CI because Yosys's read of the flattened top once stopped and once stalled for over an hour (27 of 30 caught, 26 needed) |
 | `make all` | both levels synthesized, floorplanned, with power grid, placed, with scan chains, the slice's clock tree, pictures and timing reports; the top is placed against the slice's hand-off views, so this first routes the slice |
 | `make slice-route`, `make top-route` | one level through clock tree, global routing and detailed routing |
-| `make slice-eco`, `make top-eco` | the ECO on the routed level: extraction in a session of its own (`flow/extract.tcl`), then clock slew, slew, capacitance, setup and hold repair where they miss (`flow/eco.tcl`), and detailed routing of what repair touched and what the route left, each attempt in a session of its own (`flow/eco_route.sh`); finish reads its database |
+| `make slice-eco`, `make top-eco` | the ECO on the routed level: extraction in a session of its own (`flow/extract.tcl`), then, at the top, delay buffers that bring the slices' clock pins together on the extracted wires (`flow/block_clocks.tcl`), clock slew, slew, capacitance, setup and hold repair where they miss (`flow/eco.tcl`), and detailed routing of what repair touched and what the route left, each attempt in a session of its own (`flow/eco_route.sh`); finish reads its database |
 | `make slice-gds slice-views` | the slice filled, extracted and streamed, and its hand-off views in `build/bwe_slice/views/` (LEF, Liberty at SS, TT and FF, each written in its own session, netlist, SPEF, SDC) |
 | `make signoff` | both levels rebuilt to GDS and views, the complete `signoff` run of the slice and then the top, and the own checks below; it takes hours |
 | `make checks` | the own checks: `fourstate`, `scan-shift` (after `scan-chains`), `bist-netlist`, `level-checks`, `clock-levels`, `flat-timing`, each with a damaged case that must fail |
@@ -89,7 +96,8 @@ The scan chain definition for hand-off is `build/<level>/<level>.scan_chains`,
 written by `make scan-chains`.
 
 Results go to `build/<level>/`, one database for each stage. A stage runs again
-when the content of its inputs changes. Link `build/` to a folder outside the
+when the content of its inputs changes: its scripts, the level's settings,
+the SDC files that the flow reads and the database before it. Link `build/` to a folder outside the
 checkout if you want to keep results across checkouts.
 
 ## Layout of the repository
