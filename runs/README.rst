@@ -224,6 +224,47 @@ marks a stage that the run did not reach.
      - 49 routing, 2 LVS shorts, drc passes
      - 7,883
      - route.rst
+   * - ECO with the slices' clock balance, on the route stage's database
+     - ``indigirka_bwe``
+     - ECO route attempt 2, pass 1, stopped by the kernel for memory
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,780 after pass 0 of attempt 2
+     - \-
+     - route.rst
+   * - global route with M2 and M3 held back along the west edge, and the
+       slices' clocks balanced there
+     - ``indigirka_bwe``
+     - global route, stopped
+     - -1,986 (global route, before repair)
+     - -676,103
+     - -39.3 (FF)
+     - 28
+     - \-
+     - \-
+     - route.rst
+   * - global route with the slew margin, previous slice views
+     - ``indigirka_bwe``
+     - global route
+     - -14.7 (global route)
+     - -419.4
+     - -26.9 (FF)
+     - 0 on every layer
+     - \-
+     - 7,920
+     - route.rst
+   * - buffered ports, port registers near the mean, slew margin
+     - ``bwe_slice``
+     - detailed route, running
+     - -17.7 (global route)
+     - -43.2
+     - -0.9 (FF)
+     - 0 on every layer
+     - 2,741 after pass 1
+     - \-
+     - route.rst
 
 The first synthesis and the choice of TAIL_BANKS are in sizing.rst. The
 study of the top's grid, on a model, is in grid.rst. The
