@@ -257,12 +257,12 @@ marks a stage that the run did not reach.
      - route.rst
    * - buffered ports, port registers near the mean, slew margin
      - ``bwe_slice``
-     - detailed route, running
-     - -17.7 (global route)
-     - -43.2
-     - -0.9 (FF)
+     - ECO, routing
+     - +1.9 (routed)
+     - 0.0
+     - -7.0 (FF, routed)
      - 0 on every layer
-     - 2,741 after pass 1
+     - 0 after the route stage
      - \-
      - route.rst
 
