@@ -257,7 +257,7 @@ marks a stage that the run did not reach.
      - route.rst
    * - buffered ports, port registers near the mean, slew margin
      - ``bwe_slice``
-     - ECO, routing
+     - ECO route attempt 2, after DRT-1231 in attempt 1
      - +1.9 (routed)
      - 0.0
      - -7.0 (FF, routed)

@@ -31,7 +31,8 @@ buffers every port and clocks its port registers near its clock's mean,
 global routing repairs slew with a margin, and the ECO brings the slices'
 clock pins together and repairs setup with a margin (`runs/route.rst`).
 Neither level has yet been rebuilt through all of it, so `make` now
-rebuilds both.
+rebuilds both. The slice's rebuild has a clean detailed route and is in
+its ECO.
 
 ![Top level after its ECO, as make builds it](runs/indigirka_bwe_final.png)
 
