@@ -1,6 +1,6 @@
 # Timing ECO on the routed database: time both corners on the route's
-# extracted parasitics, repair what misses, and hand the touched nets to
-# flow/eco_route.tcl, which routes them in a session of its own. A level that
+# extracted parasitics, repair what misses, and hand the repaired level to
+# flow/eco_route.tcl, which routes it again in a session of its own. A level that
 # meets timing after routing passes through unchanged.
 source flow/open.tcl
 read_db $results/route.odb
@@ -183,13 +183,12 @@ if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0 && $clock
   global_route -end_incremental -congestion_report_file $results/congestion_eco.rpt
 
   # Hand the repaired level to the routing session with the figures before
-  # the ECO, and clear the nets that an earlier routing attempt unwired
+  # the ECO
   write_db $results/eco_repaired.odb
   set handle [open $results/eco_before.figures w]
   puts $handle [list setup $setup_before hold $hold_before electrical $electrical_before \
     clock $clock_before router $route_violations]
   close $handle
-  file delete -force $results/eco_unwired.nets
   puts "Wrote $results/eco_repaired.odb for the ECO's detailed route"
 }
 

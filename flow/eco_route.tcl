@@ -1,60 +1,41 @@
-# ECO detailed route: the nets that the ECO touched, and what the route stage
-# left, in the route stage's passes
+# ECO detailed route: every signal net again on its guides, with the route
+# stage's passes
 source flow/open.tcl
 read_db $results/eco_repaired.odb
 set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 
-# Take the wires off the nets whose pins lost their access points in an
-# earlier attempt
-set unwired_list $results/eco_unwired.nets
-if {[file exists $unwired_list]} {
-  set handle [open $unwired_list r]
-  set unwired [split [string trim [read $handle]] "\n"]
-  close $handle
-  foreach name $unwired {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "net $name of $unwired_list is not in the level"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "Net $name loses its wires before routing"
+# Route every net again on its guides. An ECO route that kept the route
+# stage's wires stopped with DRT-1231 (a pin without an access point) on pins
+# that the repair had not touched: twice on the top in pass 0 and twice on
+# the slice in pass 2, about an hour into each attempt. In its search and
+# repair passes the router takes a pin into a tile where an existing wire
+# ends on the pin's metal, and then offers only the pin's access points
+# inside that tile. The route stage's wires often end on a pin's M2 shape
+# away from its preferred access point (on the slice, 63,360 nets have such a
+# pin): g_bank[3].u_engine.g_lane[1].u_add.stage1_aligned[5]_reg/SE is wired
+# at x = 68.97 um and its preferred access point lies at x = 69.96 um, so a
+# tile edge between the two stops the route. Without the old wires every pin
+# starts from its access points, as in the route stage.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
   }
 }
+puts "ECO route: $unwired nets lose their wires and are routed again on their guides"
 
-# Route. A pass can stop with DRT-1231 on a pin that lost its access point,
-# on the top on the scan enable of a register that the repair had not
-# touched. The net is then listed for the next attempt, which starts from the
-# repaired database in a new session: a second attempt in the same session
-# started from 2,658 violations against 727 and ended at 1,982.
 set eco_drc $results/eco_drc.rpt
 file delete -force $eco_drc
-set route_log $results/eco_route_attempt.log
-utl::teeFileBegin $route_log
-set failed [catch {
-  detailed_route \
-    -output_drc $eco_drc \
-    -droute_end_iter [dict get {bwe_slice 64 indigirka_bwe 7} $level] \
-    -verbose 1
-} message]
-utl::teeFileEnd
-if {$failed} {
-  set handle [open $route_log r]
-  set text [read $handle]
-  close $handle
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
-    error "detailed route failed: $message"
-  }
-  set separator [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
-  set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
-  set handle [open $unwired_list a]
-  puts $handle [$net getName]
-  close $handle
-  error "detailed route stopped at $pin_name without an access point: net [$net getName] is listed in $unwired_list"
-}
+detailed_route \
+  -output_drc $eco_drc \
+  -droute_end_iter [dict get {bwe_slice 64 indigirka_bwe 7} $level] \
+  -verbose 1
 
 # Keep the database before the extraction below rewrites its wires
 check_antennas -report_file $results/eco_antenna.rpt
