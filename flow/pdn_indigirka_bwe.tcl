@@ -14,8 +14,14 @@ foreach {layer stripe} $grid_stripes {
 add_pdn_connect -grid core -layers {M1 M2}
 
 # Space the rail stacks' cuts at 78 nm, since pdngen's default puts the V6
-# cuts 34 nm apart and the deck asks for 45 (V6.S.1-2-3)
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+# cuts 34 nm apart and the deck asks for 45 (V6.S.1-2-3). Each stack carries
+# two cuts a level. With the strap's full seven, its M3 to M5 landings were
+# 0.50 um wide and closed 14 M3 tracks at every other rail under each strap,
+# about a fifth of the M3 tracks over the L. All 78 markers of the routed
+# top's detailed route lay between a signal and such an M3 landing, as did
+# 25 of the 27 shorts that sign-off found after its ECO. Two cuts make the
+# landings 0.11 um wide. A stack feeds one rail over 2.7 um of row.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 
 # Space the cuts as the kit's deck asks above M6
 add_pdn_connect -grid core -layers {M7 M8}
