@@ -265,6 +265,26 @@ marks a stage that the run did not reach.
      - 0 after the route stage
      - \-
      - route.rst
+   * - the same, ECO route of every net on its guides, complete sign-off
+     - ``bwe_slice``
+     - GDS, views, sign-off (SIGNOFF PASS)
+     - +11.6 (sign-off)
+     - 0.0
+     - +2.5 (FF, sign-off)
+     - 0 on every layer
+     - 0
+     - 8,538
+     - route.rst
+   * - top on the new slice views, two-cut rail stacks
+     - ``indigirka_bwe``
+     - global route with repair
+     - -5.6
+     - -16.0
+     - +6.6
+     - 0 on every layer
+     - \-
+     - 7,852
+     - route.rst
 
 The first synthesis and the choice of TAIL_BANKS are in sizing.rst. The
 study of the top's grid, on a model, is in grid.rst. The

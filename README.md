@@ -8,31 +8,28 @@ replicas and drains every sum on one 256-bit AXI4-Stream output. It is built in
 ASAP7 for 850 MHz as four copies of one hardened partition, `bwe_slice`, under
 the top level `indigirka_bwe`, with 24 SRAM macros.
 
-The design is **not signed off**. The slice, `bwe_slice`, is routed to GDS
-with no detailed-routing violation. Its latest complete `signoff` run is
-SIGNOFF OPEN on three checks (slack by 7.1 ps, port skew, port buffers),
-each listed with its figure in `signoff/pending`, and its figures are in
-`runs/signoff.csv`. The top level, rebuilt on a new power grid, went
-through its ECO, finish, GDS and views under `make`. Its latest complete
-`signoff` run is SIGNOFF OPEN: it passes 24 checks, among them the static
-drop (1.65%), the clock checks, every constraint check, DRC and the mutant
-run, and is open on routing (49 M3 violations where signals cross the rail
-stacks' M3 landings), LVS (two of those shorts), slack (setup -0.4 ps,
-hold -6.6 ps, one endpoint each), slew (149 pins) and the slice's open run,
-each listed with its figure in `signoff/pending` (`runs/route.rst`). The
-ECO's router left 1,982 markers after a retry in the session where its first attempt had
-stopped; the ECO now routes each attempt in a session of its own, which
-has not yet run on the top. Flat timing across the hierarchy misses hold
-by 34.3 ps at SS, where slice 1 is clocked 43 ps before the other slices.
-The RTL is frozen at commit f032879.
+The design is **not signed off** as a whole. The slice, `bwe_slice`, is
+signed off: rebuilt by `make` on the current flow to GDS and views, its
+complete `signoff` run is **SIGNOFF PASS** (27 checks; setup slack
++11.6 ps, hold +2.5 ps, port skew 35.4 ps against 58.8 ps, static drop
+0.31%), with its figures in `runs/signoff.csv` (`runs/route.rst`, "The
+slice on the new flow, through its ECO to sign-off").
 
-The flow has changed since those layouts, for the misses above: the slice
-buffers every port and clocks its port registers near its clock's mean,
-global routing repairs slew with a margin, and the ECO brings the slices'
-clock pins together and repairs setup with a margin (`runs/route.rst`).
-Neither level has yet been rebuilt through all of it, so `make` now
-rebuilds both. The slice's rebuild has a clean detailed route and is in
-its ECO.
+The top level, `indigirka_bwe`, is being rebuilt on the slice's new
+views with the current flow. Its placement, clock tree and global route
+have run (no overflow; setup -5.6 ps and hold +6.6 ps after the global
+route's repair); its detailed route, ECO, GDS, views and sign-off run have
+not. The top's figures in the table below and its rows in
+`signoff/pending` are those of the previous top layout, built by the flow
+before the changes in `runs/route.rst`: its complete run was SIGNOFF OPEN
+on routing (49 M3 violations where signals cross the rail stacks' M3
+landings), LVS (two of those shorts), slack (setup -0.4 ps, hold -6.6 ps),
+slew (149 pins) and the slice's run, which was open then. Flat timing
+across the hierarchy on that layout missed hold by 34.3 ps at SS, where
+slice 1 was clocked 43 ps before the other slices; the ECO now brings the
+slices' clock pins together on extracted wires. The rail stacks now carry
+two cuts a level, so their M3 landings are 0.11 um wide instead of 0.50 um.
+The RTL is frozen at commit f032879.
 
 ![Top level after its ECO, as make builds it](runs/indigirka_bwe_final.png)
 
@@ -40,19 +37,19 @@ its ECO.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns | slice WNS -7.1 ps (5 endpoints); top -0.4 ps (1 endpoint, in the merge tree); flat -12.9 ps (m_axis_tready to the output stage) | complete `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
-| hold, FF 0.77 V 0 C | 0 ps | slice -0.4 ps (one endpoint); top -6.6 ps at FF and -1.6 ps at TT (one scan hop); flat -17.7 ps at FF and -34.3 ps at SS (slice 1's readout into the merge tree) | complete `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
+| core clock, SS 0.63 V 100 C | 1.176 ns | slice WNS +11.6 ps; previous top layout -0.4 ps (1 endpoint, in the merge tree); flat -12.9 ps (m_axis_tready to the output stage) | complete `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
+| hold, FF 0.77 V 0 C | 0 ps | slice +2.5 ps; previous top layout -6.6 ps at FF and -1.6 ps at TT (one scan hop); flat -17.7 ps at FF and -34.3 ps at SS (slice 1's readout into the merge tree) | complete `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
 | edge throughput | at least 1.99 beats per cycle | 2.000 | bench `test=workload` |
 | merge and drain per tile | at most 1,600 cycles | 1,265 | bench `test=tile` |
 | BIST session | at most 50,000 cycles | 18,061 (RTL, and the final netlist of the top with its slices) | bench `test=bist`, `scripts/netlist_sim.py bist` |
-| slice cells | about 27,000 planned, at most 81,000 synthesized | 54,279 synthesized, 65,892 routed | `runs/sizing.rst`, `runs/route.rst` |
+| slice cells | about 27,000 planned, at most 81,000 synthesized | 54,275 synthesized, 67,363 routed | `runs/sizing.rst`, `runs/route.rst` |
 | top own cells | about 16,000 planned, at most 48,000 synthesized | 39,384 synthesized, 56,674 after the ECO (11,059 hold buffers after the clock tree) | `runs/sizing.rst`, `runs/route.rst` |
-| slice starting utilisation | 53% | 52.97% at floorplan, 57.4% routed | `scripts/check_level.tcl` on the routed slice |
-| SLVT share | at most 28% of cells | slice 4.1% routed, top 3.18% after the ECO | `scripts/check_level.tcl` |
+| slice starting utilisation | 53% | 52.97% at floorplan, 57.87% routed | `scripts/check_level.tcl` on the routed slice |
+| SLVT share | at most 28% of cells | slice 4.11% routed, previous top layout 3.18% after the ECO | `scripts/check_level.tcl` |
 | scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops; top 16 chains of 2,587 to 2,589, every chain shifted through on the final netlist | `scripts/scan_chains.tcl`, `scripts/netlist_sim.py shift` |
-| detailed-routing violations | 0 | slice 0; top 49 in `signoff` (all M3 against the rail stacks' landings), 1,982 in the ECO router's own report | complete `signoff run` of the top, `runs/route.rst` |
-| static IR drop | 1.8% top, 0.6% slice | slice within its limit (ir check passes, 30.5 mW); top 1.65% on VDD and 1.33% on VSS | complete `signoff run` of each level, `runs/grid.rst` |
-| DRC, LVS, antennas | clean | slice: drc, lvs and antenna checks pass; top: the deck finds no marker on its 427 windows, LVS finds two M3 shorts, OpenROAD's antenna check finds none (`signoff` has no ASAP7 antenna rules) | complete `signoff run` of each level |
+| detailed-routing violations | 0 | slice 0; previous top layout 49 in `signoff` (all on M3, 25 of its 27 shorts against the rail stacks' landings), 1,982 in the ECO router's own report | complete `signoff run` of the top, `runs/route.rst` |
+| static IR drop | 1.8% top, 0.6% slice | slice 0.31% on VDD and 0.30% on VSS (31.6 mW); previous top layout 1.65% on VDD and 1.33% on VSS | complete `signoff run` of each level, `runs/grid.rst` |
+| DRC, LVS, antennas | clean | slice: drc and lvs pass; previous top layout: the deck finds no marker on its 427 windows, LVS finds two M3 shorts, OpenROAD's antenna check finds none (`signoff` has no ASAP7 antenna rules) | complete `signoff run` of each level |
 
 The bench figures come from `signoff run signoff/indigirka_bwe.toml --only
 lock,design,bench` on the RTL (Verilator), where all ten runs pass.
