@@ -285,6 +285,16 @@ marks a stage that the run did not reach.
      - \-
      - 7,852
      - route.rst
+   * - the same, detailed route and ECO repair
+     - ``indigirka_bwe``
+     - ECO repair (its route running)
+     - 0.0 (routed, before the ECO)
+     - 0.0
+     - -0.2 (routed, before the ECO)
+     - 0 on every layer
+     - 0 after the route stage
+     - \-
+     - route.rst
 
 The first synthesis and the choice of TAIL_BANKS are in sizing.rst. The
 study of the top's grid, on a model, is in grid.rst. The

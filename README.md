@@ -18,8 +18,10 @@ slice on the new flow, through its ECO to sign-off").
 The top level, `indigirka_bwe`, is being rebuilt on the slice's new
 views with the current flow. Its placement, clock tree and global route
 have run (no overflow; setup -5.6 ps and hold +6.6 ps after the global
-route's repair); its detailed route, ECO, GDS, views and sign-off run have
-not. The top's figures in the table below and its rows in
+route's repair), and so has its detailed route, which ends with no
+violation (78 on the build before) and setup met and hold -0.2 ps on its
+extracted wires. Its ECO, GDS, views and sign-off run have not yet run to
+their end. The top's figures in the table below and its rows in
 `signoff/pending` are those of the previous top layout, built by the flow
 before the changes in `runs/route.rst`: its complete run was SIGNOFF OPEN
 on routing (49 M3 violations where signals cross the rail stacks' M3
