@@ -129,7 +129,18 @@ if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0 && $clock
   # Repair setup with a margin: the slice's complete sign-off run read 7.1 ps
   # less setup slack than the flow had left on its layout
   repair_timing -setup -setup_margin 10
-  repair_timing -hold -hold_margin 5
+  # Hold buffers keep the setup margin too: the repair backs out a buffer
+  # that takes the worst setup slack below it. The nets that it makes are
+  # timed on placement estimates, while every other net keeps its extracted
+  # parasitics. Before, those nets had no parasitics (EST-0027) and no
+  # margin held: on the top, a hold buffer after the m_axis_tready input
+  # buffer gave 58 ps once routed, and setup on the output stage's tdata
+  # registers fell from +22.6 ps to -38.9 ps. With the estimate source set
+  # from the start, setup repair stopped on the incremental router's
+  # GRT-0703, and estimating every net stops the clock repairs above with
+  # EST-0104, since those edit the database outside the repair commands.
+  est::set_parasitics_src placement
+  repair_timing -hold -hold_margin 5 -setup_margin 10
 
   # Legalise only the new and resized cells: every unchanged cell is locked meanwhile
   set locked {}
