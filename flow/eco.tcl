@@ -124,8 +124,12 @@ if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0 && $clock
 
   # Buffer the nets whose routed wires break the slew limit: on the top,
   # 279 pins of long nets between the slices' west edges, up to 498 ps
-  # against 320 ps, which the global route's estimate had not shown
-  repair_design
+  # against 320 ps, which the global route's estimate had not shown. Repair
+  # to a fifth under the limits, since the ECO routes every net again: with
+  # no margin the repair left none on its own reading, and 53 pins of those
+  # nets, 170 um runs driven by BUFx2 and INVx3, read up to 374 ps once the
+  # level was routed again.
+  repair_design -slew_margin 20 -cap_margin 20
   # Repair setup with a margin: the slice's complete sign-off run read 7.1 ps
   # less setup slack than the flow had left on its layout
   repair_timing -setup -setup_margin 10
