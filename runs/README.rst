@@ -285,14 +285,14 @@ marks a stage that the run did not reach.
      - \-
      - 7,852
      - route.rst
-   * - the same, detailed route and ECO repair
+   * - the same, detailed route and ECO (hold repair without estimates)
      - ``indigirka_bwe``
-     - ECO repair (its route running)
-     - 0.0 (routed, before the ECO)
-     - 0.0
-     - -0.2 (routed, before the ECO)
+     - ECO route, finish, GDS, views; sign-off stopped
+     - -35.8 (finish; m_axis_tready through an ECO hold buffer)
+     - -737.4
+     - +3.8 (FF, finish)
      - 0 on every layer
-     - 0 after the route stage
+     - 0 after the ECO route
      - \-
      - route.rst
 
