@@ -295,6 +295,16 @@ marks a stage that the run did not reach.
      - 0 after the ECO route
      - \-
      - route.rst
+   * - the same, ECO hold repair with the setup margin, slew repair at 20%
+     - ``indigirka_bwe``
+     - ECO route, GDS, views, sign-off (SIGNOFF FAIL on stale rows), checks
+     - +4.6 (sign-off); flat -36.2
+     - 0.0
+     - -7.0 (FF, sign-off, 1 scan hop)
+     - 0 on every layer
+     - 1 (M3 corner spacing, sign-off), 0 in the ECO router's report
+     - 7,862
+     - route.rst
 
 The first synthesis and the choice of TAIL_BANKS are in sizing.rst. The
 study of the top's grid, on a model, is in grid.rst. The

@@ -15,22 +15,21 @@ complete `signoff` run is **SIGNOFF PASS** (27 checks; setup slack
 0.31%), with its figures in `runs/signoff.csv` (`runs/route.rst`, "The
 slice on the new flow, through its ECO to sign-off").
 
-The top level, `indigirka_bwe`, is being rebuilt on the slice's new
-views with the current flow. Its placement, clock tree and global route
-have run (no overflow; setup -5.6 ps and hold +6.6 ps after the global
-route's repair), and so has its detailed route, which ends with no
-violation (78 on the build before) and setup met and hold -0.2 ps on its
-extracted wires. Its ECO, GDS, views and sign-off run have not yet run to
-their end. The top's figures in the table below and its rows in
-`signoff/pending` are those of the previous top layout, built by the flow
-before the changes in `runs/route.rst`: its complete run was SIGNOFF OPEN
-on routing (49 M3 violations where signals cross the rail stacks' M3
-landings), LVS (two of those shorts), slack (setup -0.4 ps, hold -6.6 ps),
-slew (149 pins) and the slice's run, which was open then. Flat timing
-across the hierarchy on that layout missed hold by 34.3 ps at SS, where
-slice 1 was clocked 43 ps before the other slices; the ECO now brings the
-slices' clock pins together on extracted wires. The rail stacks now carry
-two cuts a level, so their M3 landings are 0.11 um wide instead of 0.50 um.
+The top level, `indigirka_bwe`, is rebuilt by `make` on the slice's
+views and is not signed off. Its complete `signoff` run on that layout
+leaves three misses, each in `signoff/pending` with its figure: hold
+-7.0 ps at FF on one scan hop in the merge tree, and one M3 corner-spacing
+marker at the west edge, which both the routing check and the DRC deck
+report. Setup is met (+4.6 ps), and so are LVS, slew, the static drop and
+the clock checks. Flat timing across the hierarchy misses setup by 36.2 ps
+on m_axis_tready, where the flat session counts the port budget from the
+mean clock arrival of every register, the slices' included, and hold by
+7.0 ps at FF on the same scan hop (`runs/route.rst`, "The top's second
+ECO, sign-off and checks"). The ECO stage changed after the slice was
+signed off (hold buffers keep the setup margin, and slew is repaired to 20%
+under the limit); the slice in the build has not been rebuilt with it, and
+a repair-only trial shows that its ECO would now add 162 hold buffers
+instead of 88.
 The RTL is frozen at commit f032879.
 
 ![Top level after its ECO, as make builds it](runs/indigirka_bwe_final.png)
@@ -39,19 +38,19 @@ The RTL is frozen at commit f032879.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns | slice WNS +11.6 ps; previous top layout -0.4 ps (1 endpoint, in the merge tree); flat -12.9 ps (m_axis_tready to the output stage) | complete `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
-| hold, FF 0.77 V 0 C | 0 ps | slice +2.5 ps; previous top layout -6.6 ps at FF and -1.6 ps at TT (one scan hop); flat -17.7 ps at FF and -34.3 ps at SS (slice 1's readout into the merge tree) | complete `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
+| core clock, SS 0.63 V 100 C | 1.176 ns | slice WNS +11.6 ps; top +4.6 ps; flat -36.2 ps (m_axis_tready to the output stage, on the flat session's port budget) | complete `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
+| hold, FF 0.77 V 0 C | 0 ps | slice +2.5 ps; top -7.0 ps at FF (one scan hop in the merge tree); flat -7.0 ps at FF (the same hop), -1.7 ps at FF in shift, +14.3 ps at SS | complete `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
 | edge throughput | at least 1.99 beats per cycle | 2.000 | bench `test=workload` |
 | merge and drain per tile | at most 1,600 cycles | 1,265 | bench `test=tile` |
 | BIST session | at most 50,000 cycles | 18,061 (RTL, and the final netlist of the top with its slices) | bench `test=bist`, `scripts/netlist_sim.py bist` |
 | slice cells | about 27,000 planned, at most 81,000 synthesized | 54,275 synthesized, 67,363 routed | `runs/sizing.rst`, `runs/route.rst` |
-| top own cells | about 16,000 planned, at most 48,000 synthesized | 39,384 synthesized, 56,674 after the ECO (11,059 hold buffers after the clock tree) | `runs/sizing.rst`, `runs/route.rst` |
+| top own cells | about 16,000 planned, at most 48,000 synthesized | 39,384 synthesized, 56,185 after the ECO (10,937 hold buffers after the clock tree) | `runs/sizing.rst`, `runs/route.rst` |
 | slice starting utilisation | 53% | 52.97% at floorplan, 57.87% routed | `scripts/check_level.tcl` on the routed slice |
-| SLVT share | at most 28% of cells | slice 4.11% routed, previous top layout 3.18% after the ECO | `scripts/check_level.tcl` |
+| SLVT share | at most 28% of cells | slice 4.11% routed, top 3.45% after the ECO | `scripts/check_level.tcl` |
 | scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops; top 16 chains of 2,587 to 2,589, every chain shifted through on the final netlist | `scripts/scan_chains.tcl`, `scripts/netlist_sim.py shift` |
-| detailed-routing violations | 0 | slice 0; previous top layout 49 in `signoff` (all on M3, 25 of its 27 shorts against the rail stacks' landings), 1,982 in the ECO router's own report | complete `signoff run` of the top, `runs/route.rst` |
+| detailed-routing violations | 0 | slice 0; top 1 in `signoff` (an M3 corner spacing at the west edge), 0 in the ECO router's own report (49 on the previous top layout) | complete `signoff run` of the top, `runs/route.rst` |
 | static IR drop | 1.8% top, 0.6% slice | slice 0.31% on VDD and 0.30% on VSS (31.6 mW); previous top layout 1.65% on VDD and 1.33% on VSS | complete `signoff run` of each level, `runs/grid.rst` |
-| DRC, LVS, antennas | clean | slice: drc and lvs pass; previous top layout: the deck finds no marker on its 427 windows, LVS finds two M3 shorts, OpenROAD's antenna check finds none (`signoff` has no ASAP7 antenna rules) | complete `signoff run` of each level |
+| DRC, LVS, antennas | clean | slice: drc and lvs pass; top: LVS passes, the deck finds one marker (M3.S.6, corner-to-corner spacing) on its 427 of 2,135 windows, OpenROAD's antenna check after the ECO route finds none (`signoff` has no ASAP7 antenna rules) | complete `signoff run` of each level |
 
 The bench figures come from `signoff run signoff/indigirka_bwe.toml --only
 lock,design,bench` on the RTL (Verilator), where all ten runs pass.
