@@ -49,7 +49,7 @@ The RTL is frozen at commit f032879.
 | SLVT share | at most 28% of cells | slice 4.11% routed, top 3.45% after the ECO | `scripts/check_level.tcl` |
 | scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops; top 16 chains of 2,587 to 2,589, every chain shifted through on the final netlist | `scripts/scan_chains.tcl`, `scripts/netlist_sim.py shift` |
 | detailed-routing violations | 0 | slice 0; top 1 in `signoff` (an M3 corner spacing at the west edge), 0 in the ECO router's own report (49 on the previous top layout) | complete `signoff run` of the top, `runs/route.rst` |
-| static IR drop | 1.8% top, 0.6% slice | slice 0.31% on VDD and 0.30% on VSS (31.6 mW); previous top layout 1.65% on VDD and 1.33% on VSS | complete `signoff run` of each level, `runs/grid.rst` |
+| static IR drop | 1.8% top, 0.6% slice | slice 0.31% on VDD and 0.30% on VSS (31.6 mW); top 1.23% on VDD and 1.32% on VSS (193.3 mW, the slices' own 31.6 mW each included) | complete `signoff run` of each level, `runs/grid.rst` |
 | DRC, LVS, antennas | clean | slice: drc and lvs pass; top: LVS passes, the deck finds one marker (M3.S.6, corner-to-corner spacing) on its 427 of 2,135 windows, OpenROAD's antenna check after the ECO route finds none (`signoff` has no ASAP7 antenna rules) | complete `signoff run` of each level |
 
 The bench figures come from `signoff run signoff/indigirka_bwe.toml --only
