@@ -297,7 +297,7 @@ marks a stage that the run did not reach.
      - route.rst
    * - the same, ECO hold repair with the setup margin, slew repair at 20%
      - ``indigirka_bwe``
-     - ECO route, GDS, views, sign-off (SIGNOFF FAIL on stale rows), checks
+     - ECO route, GDS, views, sign-off (SIGNOFF OPEN at the second run), checks
      - +4.6 (sign-off); flat -36.2
      - 0.0
      - -7.0 (FF, sign-off, 1 scan hop)

@@ -17,10 +17,10 @@ slice on the new flow, through its ECO to sign-off").
 
 The top level, `indigirka_bwe`, is rebuilt by `make` on the slice's
 views and is not signed off. Its complete `signoff` run on that layout
-leaves three misses, each in `signoff/pending` with its figure: hold
--7.0 ps at FF on one scan hop in the merge tree, and one M3 corner-spacing
-marker at the west edge, which both the routing check and the DRC deck
-report. Setup is met (+4.6 ps), and so are LVS, slew, the static drop and
+is **SIGNOFF OPEN** (26 checks pass) with three open checks, each under
+its row in `signoff/pending` with its figure: slack, with hold -7.0 ps at
+FF on one scan hop in the merge tree, and routing and drc, which both
+report one M3 corner-spacing marker at the west edge. Setup is met (+4.6 ps), and so are LVS, slew, the static drop and
 the clock checks. Flat timing across the hierarchy misses setup by 36.2 ps
 on m_axis_tready, where the flat session counts the port budget from the
 mean clock arrival of every register, the slices' included, and hold by
