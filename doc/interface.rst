@@ -285,15 +285,17 @@ engine does with it.
 A beat with ``tlast`` ends its input's part of the tile whatever its contents.
 If it is dropped or has mask 0, it is staged as a last-only token, so the tile
 still ends. STALLn counts the cycles in ACCUM in which ``tvalid`` is 1 and
-``tready`` is 0.
+``tready`` is 0. Whether the cycles of ACCUM before ``tready`` first rises in a
+tile are counted is free.
 
 Output stream
 =============
 
 The output is an AXI4-Stream source. ``tdata``, ``tuser`` and ``tlast`` stay
-stable while ``tvalid`` is 1 and ``tready`` is 0, and ``tvalid`` is withdrawn
-without a transfer only by a core reset or a BIST session, as given under
-Resets and Requests that meet.
+stable while ``tvalid`` is 1 and ``tready`` is 0. ``tvalid`` is withdrawn
+without a transfer only by a core reset, as given under Resets. A beat already
+presented when a BIST request arrives stays valid and unchanged until it is
+accepted, during or after the session.
 
 .. list-table:: Output beat
    :header-rows: 1
@@ -338,7 +340,8 @@ The register port is a four-phase handshake in ``reg_clk``.
 An access is passed to ``core_clk`` and performed there once, so its length
 depends on both clocks and is not fixed. Accesses are performed one at a time
 in the order given. A read of a counter or of STATUS returns its value in one
-core cycle.
+core cycle. A counter read includes every event more than two core cycles
+before ``csr_req`` rises and none after ``csr_ack`` rises.
 
 Registers
 =========
@@ -557,9 +560,9 @@ IDCODE ``32'h0B5E_0001`` has version 0 (bits 31:28), part number 0xB5E0
 BIST_STATUS
 -----------
 
-Bit 0 of BIST_STATUS is ``done``. Macro m, for m from 0 to 23, has its fail
-flag in bit ``9m+1`` and its first failing address, zero-extended to 8 bits,
-in bits ``9m+9:9m+2``. The first failing address is that of the first read of
+Bit 0 of BIST_STATUS is ``done``. Macro m has its fail flag in bit ``9m+1``
+and its first failing address, zero-extended to 8 bits, in bits
+``9m+9:9m+2``. The first failing address is that of the first read of
 the March sequence that returned a wrong word. After a session in which every
 macro passed, only ``done`` is 1.
 
@@ -577,9 +580,11 @@ starts no session but is still recorded. If that happens before the first
 session, BIST_STATUS can capture the undefined power-up values until a session
 has started.
 
-Macro m of slice s is ``m = 4s + b``, where b is the tail bank or 3 for the
-hub bank. In each staging FIFO, register file 0 holds lanes 0 to 3, file 1
-lanes 4 to 7 and file 2 the per-edge fields.
+With B tail banks, macro m of slice s is ``m = (B + 1)s + b``, where b is the
+tail bank or B for the hub bank. The map copies are macros 4B + 4 and 4B + 5,
+the register files 4B + 6 to 4B + 11, and BIST_STATUS has 36B + 109 bits. The
+table gives the macros at B = 3. In each staging FIFO, register file 0 holds
+lanes 0 to 3, file 1 lanes 4 to 7 and file 2 the per-edge fields.
 
 .. list-table::
    :header-rows: 1
@@ -710,13 +715,22 @@ resource, or says that the order is free.
    * - CTRL.START outside IDLE.
      - Ignored. No error bit is set.
    * - A BIST request during a tile.
-     - The session starts at once and the tile is abandoned. Both inputs drop
-       ``tready``, the output drops ``tvalid`` without a transfer, and the
-       tile's remaining beats, staged edges and sums are lost. TILES does not
-       count the tile. After the session the engine runs CLEAR, which also
-       clears the hub map, and goes IDLE whatever AUTO_START holds. The
-       message unit must restart its streams at a tile boundary, and the
-       writeback unit must treat this like a reset of the stream.
+     - The session starts and the tile is abandoned. Both inputs drop
+       ``tready`` within 6 core cycles after the ``tck`` edge that enters
+       Run-Test/Idle with BIST_RUN. The output sends no further beat of the
+       tile except one already presented, which stays until it is accepted.
+       That beat belongs to the abandoned tile and may carry ``tlast``, and
+       its transfer neither ends nor counts any later tile. The tile's other
+       beats, staged edges and sums are lost, and TILES does not count the
+       tile. After the session the engine runs CLEAR, which also clears the
+       hub map, and goes IDLE whatever AUTO_START holds. The message unit
+       must restart its streams at a tile boundary. The writeback unit must
+       discard the held beat and treat the request like a reset of the
+       stream.
+   * - A BIST request whose ``tck`` edge comes within 6 core cycles of an
+       output ``tlast`` or of a tile start.
+     - The ending tile may still end and be counted, and the next tile may
+       start, before the session abandons the tile in progress.
    * - A BIST request while a session runs.
      - The session starts again from the beginning, and ``done`` stays 0
        until the new session ends.
@@ -741,14 +755,14 @@ behind it is in reset.
      - Outcome
    * - ``core_rst_n``
      - edge inputs
-     - ``tready`` falls once the reset has passed the synchroniser, a few
-       cycles after the assertion. Beats taken before are lost with the tile.
-       After the release ``tready`` stays low through CLEAR and IDLE until a
-       tile starts, and the message unit must then begin a new tile.
+     - ``tready`` falls within 6 core cycles after the assertion. Beats
+       taken before are lost with the tile. After the release ``tready``
+       stays low through CLEAR and IDLE until a tile starts, and the message
+       unit must then begin a new tile.
    * - ``core_rst_n``
      - output
-     - ``tvalid`` falls a few cycles after the assertion. A beat not yet
-       accepted and the rest of the tile are lost, and the tile has no
+     - ``tvalid`` falls within 6 core cycles after the assertion. A beat not
+       yet accepted and the rest of the tile are lost, and the tile has no
        ``tlast``.
    * - ``core_rst_n``
      - register port
@@ -762,9 +776,10 @@ behind it is in reset.
        finished session is kept through the reset.
    * - ``reg_rst_n``
      - register port
-     - ``csr_ack`` is 0 while the front end is in reset, and an access in
-       progress is abandoned without an acknowledge. The core may or may not
-       have performed it, and a read's data is lost. INTERRUPTED is cleared.
+     - ``csr_ack`` falls within 3 ``reg_clk`` edges after the assertion and
+       is 0 while the front end is in reset. An access in progress is
+       abandoned without an acknowledge. The core may or may not have
+       performed it, and a read's data is lost. INTERRUPTED is cleared.
    * - ``reg_rst_n``
      - other ports
      - Not affected. A tile in progress continues.
@@ -776,7 +791,9 @@ behind it is in reset.
    * - ``trst_n``
      - other ports
      - Not affected. A BIST session in progress runs to its end, and no
-       session is started by the reset.
+       session is started by the reset. A ``trst_n`` asserted within 2 core
+       cycles after the ``tck`` edge that enters Run-Test/Idle with BIST_RUN
+       may cancel that request.
 
 The register port follows these rules when one side is reset (the
 interrupted-access rule).
@@ -810,10 +827,10 @@ An access in the first cycle after a reset ends is handled as follows.
 
 * After ``core_rst_n``, a register request waits until core-ready is 1, a few
   ``reg_clk`` cycles after the core's release, and is then performed. A map
-  access is refused with MAP_BUSY until CLEAR has ended, about 260 core cycles
-  after the release, so you wait for STATUS.IDLE before you load the map. A
-  BIST request made while the core is in reset is ignored, and one made after
-  the release is served.
+  access is refused with MAP_BUSY until CLEAR has ended, at most 280 core
+  cycles after the release, so you wait for STATUS.IDLE before you load the
+  map. A BIST request made while the core is in reset, or less than 4 core
+  cycles after the release, may be ignored, and a later one is served.
 * After ``reg_rst_n``, the front end takes ``csr_req`` once its synchroniser
   has released, and starts the access when the core's done level is low.
 * After ``trst_n``, the first rising edge of ``tck`` is taken by the

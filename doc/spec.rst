@@ -127,7 +127,9 @@ dropped.
 Clocks, resets and modes
 ========================
 
-The three clocks are asynchronous to each other. Each crossing goes through a
+The three clocks are asynchronous to each other. ``reg_clk`` may run at any
+frequency relative to ``core_clk``, provided each reset is held for its
+minimum length below at the clocks in use. Each crossing goes through a
 ``bwe_sync`` two-flop synchroniser, carries a level that stays stable until the
 other side has answered, or carries a toggle.
 
@@ -159,8 +161,9 @@ Resets
 ``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted and
 released at any time, because each passes through a two-flop synchroniser in
 its own domain. Their clocks must run while they are asserted, since every
-scanned flip-flop has a synchronous reset or none. Only the ``tck`` flops reset
-asynchronously, and they stay out of the scan chains.
+scanned flip-flop has a synchronous reset or none. ``reg_clk`` may stop while
+no register access is in progress and ``reg_rst_n`` is high. Only the ``tck``
+flops reset asynchronously, and they stay out of the scan chains.
 
 ``core_rst_n`` passes through ``bwe_sync`` and two more register stages to
 become the synchronous reset of the top's core logic. Each slice gets a
@@ -334,7 +337,9 @@ without a clear.
 
 * Both inputs hold ``tready`` low from reset, through CLEAR and IDLE, until a
   tile starts. A tile starts on CTRL.START in IDLE, or at once after the output
-  ``tlast`` has been accepted when AUTO_START is 1.
+  ``tlast`` has been accepted when AUTO_START is 1. ``tready`` rises 3 core
+  cycles after that ``tlast`` is accepted, and at most 4 core cycles after the
+  acknowledge of a START write performed in IDLE.
 * In ACCUM, ``tready`` is registered. It falls when the staging FIFO and issue
   window can no longer absorb the beats already in the input pipeline.
 * An input holds ``tready`` low from the cycle after its ``tlast`` beat until
@@ -773,7 +778,9 @@ gives the behaviour at the ports that they rest on.
   beat it takes as part of that tile. The message unit must therefore restart
   both streams at a tile boundary after a core reset or a BIST session, or the
   rest of the abandoned tile would be added into the next one. The writeback
-  unit must discard the partial tile, which ends without ``tlast``.
+  unit must discard the partial tile. After a core reset it ends without
+  ``tlast``. After a BIST request it can end with the beat held on the output,
+  which may carry ``tlast``.
 * CLEAR writes zero to the hub map after every core reset and every BIST
   session, so you load the map again before the next tile.
 * Assert ``trst_n`` at power-up. BIST_STATUS shows a result only after a BIST
