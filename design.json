@@ -101,7 +101,8 @@
       "+test=resets",
       "+test=transfer_resets",
       "+test=backpressure",
-      "+test=tiles"
+      "+test=tiles",
+      "+test=held_last"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1053,6 +1053,9 @@ every one passes. No run on a netlist is reported here.
      - random output backpressure, and dropped and masked last beats
    * - tiles
      - back-to-back tiles, a base change, idle mode and a map reload
+   * - held_last
+     - a tile's ``tlast`` beat held on the output through a BIST session,
+       then taken in the next tile's drain without ending or counting it
 
 .. list-table::
    :header-rows: 1

@@ -362,7 +362,7 @@ package bwe_model_pkg;
       error_interrupted = 0;
     endfunction
 
-    // Forget the map after a BIST session, which ends with the clear
+    // Abandon the open tile and forget the map, which the clear after the session zeroes
     function void bist_session();
       for (int n = 0; n < 256; n++) begin
         map_word[n] = 32'd0;
@@ -370,6 +370,7 @@ package bwe_model_pkg;
       for (int h = 0; h < 64; h++) begin
         table_valid[h] = 0;
       end
+      current = null;
     endfunction
 
     // Open a tile with the pending base and the current hub table

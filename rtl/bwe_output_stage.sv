@@ -70,6 +70,7 @@ module bwe_output_stage
   logic                    load;
   logic                    valid_q;
   logic                    last_q;
+  logic                    held_q;
   entry_t                  head;
 
   // Register the drain words at the pins
@@ -186,11 +187,24 @@ module bwe_output_stage
     end
   end
 
+  // Mark a beat that a flush finds presented, since it belongs to the
+  // abandoned tile and its transfer must not end the tile after the flush
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      held_q <= 1'b0;
+    end else if (valid_q && m_axis_tready) begin
+      held_q <= 1'b0;
+    end else if (flush && valid_q) begin
+      held_q <= 1'b1;
+    end
+  end
+
+  // End the tile at the transfer of its own tlast beat
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       tile_end <= 1'b0;
     end else begin
-      tile_end <= valid_q && m_axis_tready && last_q;
+      tile_end <= valid_q && m_axis_tready && last_q && !held_q && !flush;
     end
   end
 

@@ -190,6 +190,12 @@ module bwe_tb;
   logic [255:0] stalled_data;
   logic [16:0] stalled_user;
   logic stalled_last;
+  int output_beat_limit;
+  bit abandoned_held;
+  logic [255:0] abandoned_data;
+  logic [16:0] abandoned_user;
+  logic abandoned_last;
+  int abandoned_taken;
 
   initial begin
     cycle = 0;
@@ -212,6 +218,12 @@ module bwe_tb;
     stalled_data = 256'd0;
     stalled_user = 17'd0;
     stalled_last = 1'b0;
+    output_beat_limit = -1;
+    abandoned_held = 0;
+    abandoned_data = 256'd0;
+    abandoned_user = 17'd0;
+    abandoned_last = 1'b0;
+    abandoned_taken = 0;
     m_axis_tready = 1'b0;
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -251,6 +263,30 @@ module bwe_tb;
     end
   endfunction
 
+  // Discard the beat of an abandoned tile, which must not have changed
+  function automatic void abandoned_beat_taken();
+    if (m_axis_tdata != abandoned_data || m_axis_tuser != abandoned_user || m_axis_tlast != abandoned_last) begin
+      fail($sformatf("the beat taken after a BIST request is not the one presented at the request: vertex %0d tlast %b, expected vertex %0d tlast %b", m_axis_tuser[9:0], m_axis_tlast, abandoned_user[9:0], abandoned_last));
+    end
+    abandoned_held = 0;
+    abandoned_taken++;
+    note($sformatf("beat of the abandoned tile taken and discarded, vertex %0d tlast %b", m_axis_tuser[9:0], m_axis_tlast));
+  endfunction
+
+  // Tell the model of a BIST request
+  // A beat presented at the request belongs to the abandoned tile, so the sink
+  // discards it when it is taken. Keep m_axis_tready low across the request,
+  // because a beat taken in the cycles before the core sees it may still count.
+  function automatic void bist_requested();
+    if (!model.idle() && core_rst_n && m_axis_tvalid) begin
+      abandoned_held = 1;
+      abandoned_data = m_axis_tdata;
+      abandoned_user = m_axis_tuser;
+      abandoned_last = m_axis_tlast;
+    end
+    model.bist_session();
+  endfunction
+
   // Judge the stream ports once the core reset has reached them
   always @(posedge core_clk) begin
     cycle++;
@@ -261,6 +297,7 @@ module bwe_tb;
     end
     if (!core_rst_n) begin
       output_stalled = 0;
+      abandoned_held = 0;
       if (cycle - core_reset_cycle >= RESET_REACH && (s0_axis_tready || s1_axis_tready || m_axis_tvalid)) begin
         fail($sformatf("a stream port is active in core reset: tready %b%b, m_axis_tvalid %b", s1_axis_tready, s0_axis_tready, m_axis_tvalid));
       end
@@ -282,13 +319,17 @@ module bwe_tb;
       stalled_data = m_axis_tdata;
       stalled_user = m_axis_tuser;
       stalled_last = m_axis_tlast;
-      if (m_axis_tvalid && m_axis_tready) begin
+      if (m_axis_tvalid && m_axis_tready && abandoned_held) begin
+        abandoned_beat_taken();
+      end else if (m_axis_tvalid && m_axis_tready) begin
         output_taken();
       end
     end
 
-    // Choose the next output tready
-    if (ready_percent >= 100) begin
+    // Choose the next output tready, taking no beat beyond the limit when one is set
+    if (output_beat_limit >= 0 && output_beats >= output_beat_limit) begin
+      m_axis_tready <= 1'b0;
+    end else if (ready_percent >= 100) begin
       m_axis_tready <= 1'b1;
     end else if (ready_percent <= 0) begin
       m_axis_tready <= 1'b0;
@@ -717,7 +758,7 @@ module bwe_tb;
     longint cycles;
     load_instruction(IR_BIST_RUN, "BIST_RUN");
     request_time = tap.idle_entry_time;
-    model.bist_session();
+    bist_requested();
     note($sformatf("%s: requested", what));
     finish_bist_session(what, request_time, cycles);
     if (cycles < clean_cycles - BIST_CYCLE_SLACK || cycles > clean_cycles + BIST_CYCLE_SLACK) begin
@@ -770,7 +811,7 @@ module bwe_tb;
     send(0, edge_beat(3, 300, stimulus.integer_lanes(20), 8'hFF, 8'd0), 0);
     load_instruction(IR_BIST_RUN, "BIST_RUN");
     request_time = tap.idle_entry_time;
-    model.bist_session();
+    bist_requested();
     note("bist: session requested");
     registers.check_status(STATE_BIST);
     registers.write_map(75, 32'h0000_0085, 0, MAP_REFUSED_BUSY);
@@ -820,7 +861,7 @@ module bwe_tb;
 
     // a session cut by a core reset, then a tile from cleared banks
     load_instruction(IR_BIST_RUN, "BIST_RUN");
-    model.bist_session();
+    bist_requested();
     registers.check_status(STATE_BIST);
     wait_cycles(20);
     note("bist: core_rst_n in a session");
@@ -1747,6 +1788,193 @@ module bwe_tb;
     note("tiles: tile 3 checked after the reload");
   endtask
 
+  // Give vertex 5 hub index 3 and vertex 9 hub index 4
+  task automatic load_held_last_hubs();
+    registers.write_map(1, 32'h0000_8300, 1, MAP_WRITTEN);
+    registers.write_map(2, 32'h0000_8400, 1, MAP_WRITTEN);
+  endtask
+
+  // Queue 100 exact edges per input, some on each hub, the last with tlast
+  function automatic void queue_held_last_edges(int base);
+    int vertex;
+    for (int i = 0; i < 100; i++) begin
+      for (int input_index = 0; input_index < 2; input_index++) begin
+        if (i % 10 == 3) begin
+          vertex = 5;
+        end else if (i % 10 == 7) begin
+          vertex = 9;
+        end else begin
+          vertex = stimulus.random_range(0, NV - 1);
+        end
+        send(input_index, edge_beat(base, vertex, stimulus.integer_lanes(63), stimulus.random_mask(), 8'd0), i == 99);
+      end
+    end
+  endfunction
+
+  // Check that the output still presents the held tlast beat unchanged
+  function automatic void check_held_beat(string what, logic [255:0] data, logic [16:0] user);
+    if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== data || m_axis_tuser !== user || m_axis_tlast !== 1'b1) begin
+      fail($sformatf("held_last: %s, the held tlast beat is not presented unchanged (tvalid %b, vertex %0d, tlast %b, expected vertex %0d)", what, m_axis_tvalid, m_axis_tuser[9:0], m_axis_tlast, user[9:0]));
+    end
+  endfunction
+
+  task automatic check_held_last_status(string what, int state);
+    logic [31:0] value;
+    registers.read(ADDR_STATUS, value);
+    if (value !== model.status_value(state)) begin
+      fail($sformatf("held_last: %s, STATUS reads %08h, expected %08h", what, value, model.status_value(state)));
+    end
+  endtask
+
+  task automatic check_held_last_tiles(string what);
+    logic [31:0] value;
+    registers.read(ADDR_TILES, value);
+    if (value !== model.tile_count) begin
+      fail($sformatf("held_last: %s, TILES reads %0d, expected %0d", what, value, model.tile_count));
+    end
+  endtask
+
+  // A tile's tlast beat held across a BIST session, then a new tile behind it
+  task automatic run_held_last();
+    int base;
+    int waited;
+    int ready_cycles;
+    int beats_before;
+    int tile_beats;
+    longint release_cycle;
+    bit watching;
+    logic [255:0] held_data;
+    logic [16:0] held_user;
+    realtime request_time;
+    longint session_cycles;
+    longint second_last;
+    watchdog_limit = 60000;
+    bring_up();
+    tap.to_idle();
+    base = 6;
+    registers.write(ADDR_TILE_BASE, base, 1);
+
+    // Run the first tile with the sink stopping before its last beat
+    load_held_last_hubs();
+    queue_held_last_edges(base);
+    output_beat_limit = NV - 1;
+    start_tile();
+    wait_sent(5000);
+    note("held_last: first tile sent, the sink takes 767 beats");
+
+    // Wait for the tlast beat to be presented
+    waited = 0;
+    while (!(m_axis_tvalid && m_axis_tlast) && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!(m_axis_tvalid && m_axis_tlast)) begin
+      fail($sformatf("held_last: no tlast beat presented after %0d beats of the first tile", output_beats));
+      return;
+    end
+    if (output_beats != NV - 1) begin
+      fail($sformatf("held_last: tlast beat presented after %0d beats, expected %0d", output_beats, NV - 1));
+    end
+    held_data = m_axis_tdata;
+    held_user = m_axis_tuser;
+    note($sformatf("held_last: tlast beat of vertex %0d held", held_user[9:0]));
+
+    // Request a session 30 cycles later
+    wait_cycles(30);
+    load_instruction(IR_BIST_RUN, "BIST_RUN");
+    request_time = tap.idle_entry_time;
+    bist_requested();
+    if (!abandoned_held) begin
+      fail("held_last: no beat presented at the BIST request");
+    end
+    check_held_beat("at the BIST request", held_data, held_user);
+    note("held_last: session requested with the tlast beat held");
+
+    // Watch both inputs stay closed through the session and the clear
+    // The inputs drop tready within 6 core cycles of the request.
+    watching = 1;
+    ready_cycles = 0;
+    fork
+      begin
+        wait_cycles(6);
+        while (watching) begin
+          @(posedge core_clk);
+          if (s0_axis_tready || s1_axis_tready) begin
+            ready_cycles++;
+          end
+        end
+      end
+    join_none
+
+    // Finish the session and the clear with the beat still held
+    check_held_last_status("in the session", STATE_BIST);
+    check_held_beat("in the session", held_data, held_user);
+    finish_bist_session("held_last: session", request_time, session_cycles);
+    registers.wait_idle();
+    watching = 0;
+    if (ready_cycles != 0) begin
+      fail($sformatf("held_last: an input raised tready in %0d cycles of the session and clear", ready_cycles));
+    end
+    check_held_beat("after the clear", held_data, held_user);
+    check_held_last_status("after the clear", STATE_IDLE);
+    check_held_last_tiles("after the abandoned tile");
+    note("held_last: session and clear ended with the beat held");
+
+    // Run the second tile until the output FIFO fills behind the held beat
+    load_held_last_hubs();
+    queue_held_last_edges(base);
+    start_tile();
+    wait_sent(5000);
+    second_last = tlast_cycle[0] > tlast_cycle[1] ? tlast_cycle[0] : tlast_cycle[1];
+    if (second_last + 1200 > cycle) begin
+      wait_cycles(int'(second_last + 1200 - cycle));
+    end
+    check_held_last_status("with the output FIFO full", STATE_DRAIN);
+    check_held_beat("with the output FIFO full", held_data, held_user);
+    note("held_last: second tile in DRAIN behind the held beat");
+
+    // Release the sink and expect the held beat first
+    beats_before = output_beats;
+    release_cycle = cycle;
+    output_beat_limit = -1;
+    waited = 0;
+    while (abandoned_taken == 0 && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (abandoned_taken != 1 || output_beats != beats_before) begin
+      fail($sformatf("held_last: %0d held beats discarded and %0d beats counted before it, expected the held beat alone first", abandoned_taken, output_beats - beats_before));
+    end
+
+    // Check the new tile is still draining after the held beat
+    wait_cycles(200);
+    check_held_last_status($sformatf("%0d beats into the new tile", output_beats - beats_before), STATE_DRAIN);
+
+    // Wait for all 768 beats and the tlast of the new tile
+    waited = 0;
+    while (tiles_seen < 1 && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    tile_beats = output_beats - beats_before;
+    if (tiles_seen < 1) begin
+      fail($sformatf("held_last: the new tile sent %0d of %0d beats after the held beat and no tlast in %0d cycles (m_axis_tvalid %b)", tile_beats, NV, cycle - release_cycle, m_axis_tvalid));
+    end else if (tile_beats != NV) begin
+      fail($sformatf("held_last: the new tile ended after %0d beats, expected %0d", tile_beats, NV));
+    end
+    wait_cycles(50);
+    if (output_beats - beats_before != tile_beats || m_axis_tvalid) begin
+      fail($sformatf("held_last: output continued after the new tile's tlast (%0d beats, m_axis_tvalid %b)", output_beats - beats_before, m_axis_tvalid));
+    end
+
+    // Check TILES and STATUS after the new tile
+    registers.wait_idle();
+    check_held_last_status("after the new tile", STATE_IDLE);
+    check_held_last_tiles("after the new tile");
+    registers.check_counters();
+    note($sformatf("held_last: %0d beats of the new tile seen", tile_beats));
+  endtask
+
   // Print the cycle count and the verdict
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
@@ -1789,6 +2017,7 @@ module bwe_tb;
       "transfer_resets": run_transfer_resets();
       "backpressure": run_backpressure();
       "tiles": run_tiles();
+      "held_last": run_held_last();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
