@@ -751,8 +751,9 @@ of 46.8 um stack to 140 um). A sixth tail bank would need four in a column
        ``test_mode``
 
 Partitions route M1 to M6 and have their supply pins on M6. The top routes
-signals on M1 to M7. M8 and M9 carry only power, fed from bumps at a 50 um
-pitch over the whole L, and M7 straps join them to the slices' M6 pins.
+signals on M1 to M7. M8 and M9 carry only power, fed from one bump array at a
+50 um pitch over the whole L, whose sites alternate between VDD and VSS in a
+checkerboard. M7 straps join the mesh to the slices' M6 pins.
 
 Clocking
 --------

@@ -44,70 +44,92 @@ add_pdn_connect -grid staging -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid staging -layers {M7 M8}
 pdngen
 
-# Feed the mesh from bumps over the crossings of each rail's M8 and M9 straps
-# on its own 50 um lattice inside the L, as supply pins of the level
+# Feed the mesh from one bump array over the L, its sites given to VDD and
+# VSS in a checkerboard. A site's pin covers every M9 strap of its rail under
+# the pad that crosses an M8 strap of that rail there, so that the pad lands
+# on the M8 to M9 cuts.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set row_layer [$tech findLayer M8]
 set top_layer [$tech findLayer M9]
-set notch [lindex [$block getBlockages] 0]
-set notch_box [$notch getBBox]
+set notch_box [[lindex [$block getBlockages] 0] getBBox]
 set core [$block getCoreArea]
-set half_length [expr {round($bump_size_um / 2 * $dbu)}]
-proc on_lattice {position origin offset} {
-  global bump_pitch_um dbu
-  set phase [expr {fmod(double($position - $origin) / $dbu - $offset, $bump_pitch_um)}]
-  return [expr {abs($phase) < 0.01 || abs($phase - $bump_pitch_um) < 0.01}]
-}
+set half_size [expr {round($bump_size_um / 2 * $dbu)}]
+set pitch [expr {round($bump_pitch_um * $dbu)}]
+
+# Collect each rail's straps on M8 and M9
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set bterm [odb::dbBTerm_create $net $net_name]
-  $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
-  $bterm setIoType INOUT
-  lassign [dict get $bump_offsets_um $net_name] offset_x offset_y
-
-  # Collect the rail's straps on both layers
-  set rows {}
-  set columns {}
+  dict set rows $net_name {}
+  dict set columns $net_name {}
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
       if {[$shape isVia]} {
         continue
       }
       if {[$shape getTechLayer] eq $row_layer} {
-        lappend rows $shape
+        dict lappend rows $net_name $shape
       } elseif {[$shape getTechLayer] eq $top_layer} {
-        lappend columns $shape
+        dict lappend columns $net_name $shape
       }
     }
   }
+  set bterm [odb::dbBTerm_create $net $net_name]
+  $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+  $bterm setIoType INOUT
+  dict set bterms $net_name $bterm
+  dict set bumps $net_name 0
+}
 
-  # Centre a bump on each crossing of the lattice outside the notch, so that
-  # the pad covers the M8 to M9 cuts
-  set bumps 0
-  foreach column $columns {
-    set centre_x [expr {([$column xMin] + [$column xMax]) / 2}]
-    if {![on_lattice $centre_x [$core xMin] $offset_x]} {
+# Check that a strap crosses one of the rail's M8 straps between two heights
+proc crosses_row {column rail_rows low high} {
+  foreach row $rail_rows {
+    if {[$row yMin] >= $low && [$row yMax] <= $high &&
+        [$row xMin] <= [$column xMin] && [$row xMax] >= [$column xMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Place a pad on every site whose pad lies inside the L
+lassign $bump_origin_um origin_x origin_y
+set sites 0
+for {set i 0} {[$core xMin] + round($origin_x * $dbu) + $i * $pitch + $half_size <= [$core xMax]} {incr i} {
+  set x [expr {[$core xMin] + round($origin_x * $dbu) + $i * $pitch}]
+  for {set j 0} {[$core yMin] + round($origin_y * $dbu) + $j * $pitch + $half_size <= [$core yMax]} {incr j} {
+    set y [expr {[$core yMin] + round($origin_y * $dbu) + $j * $pitch}]
+    if {$x + $half_size > [$notch_box xMin] && $y + $half_size > [$notch_box yMin]} {
       continue
     }
-    foreach row $rows {
-      set centre_y [expr {([$row yMin] + [$row yMax]) / 2}]
-      if {![on_lattice $centre_y [$core yMin] $offset_y]} {
+    incr sites
+    set net_name [expr {($i + $j) % 2 == 0 ? "VSS" : "VDD"}]
+    set low [expr {$y - $half_size}]
+    set high [expr {$y + $half_size}]
+
+    # Cover the rail's M9 straps under the pad
+    set pin ""
+    foreach column [dict get $columns $net_name] {
+      if {[$column xMin] < $x - $half_size || [$column xMax] > $x + $half_size} {
         continue
       }
-      if {$centre_x < [$row xMin] || $centre_x > [$row xMax] || $centre_y < [$column yMin] || $centre_y > [$column yMax]} {
+      set pin_low [expr {max($low, [$column yMin])}]
+      set pin_high [expr {min($high, [$column yMax])}]
+      if {![crosses_row $column [dict get $rows $net_name] $pin_low $pin_high]} {
         continue
       }
-      if {$centre_x >= [$notch_box xMin] && $centre_y + $half_length >= [$notch_box yMin]} {
-        continue
+      if {$pin eq ""} {
+        set pin [odb::dbBPin_create [dict get $bterms $net_name]]
       }
-      set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $top_layer [$column xMin] [expr {max($centre_y - $half_length, [$column yMin])}] \
-        [$column xMax] [expr {min($centre_y + $half_length, [$column yMax])}]
-      $pin setPlacementStatus FIRM
-      incr bumps
+      odb::dbBox_create $pin $top_layer [$column xMin] $pin_low [$column xMax] $pin_high
     }
+    if {$pin eq ""} {
+      error [format "bump site at %.1f %.1f um has no crossing of %s straps under its pad" \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $net_name]
+    }
+    $pin setPlacementStatus FIRM
+    dict incr bumps $net_name
   }
-  puts "Bumps on $net_name: $bumps"
 }
+puts "Bump sites: $sites, on VDD [dict get $bumps VDD], on VSS [dict get $bumps VSS]"

@@ -95,3 +95,61 @@ rule's maximum width of 2.0 um, the staging memories' M7 straps take about
 40% of M7's vertical tracks over a column about 12 um wide, and the nearest
 VDD and VSS bumps come about 27 um apart (33.6 um with c7). None of this has
 been routed or checked against the DRC deck yet.
+
+One bump array
+--------------
+
+The grid above fed each rail from bumps on its own 50 um lattice, and the
+two lattices interleaved: the routed top had 52 VDD and 63 VSS bump pins,
+about twice the sites that one 50 um array holds over the L. The bumps now
+stand on one array (``bump_origin_um {24 20}`` from the core corner), whose
+63 sites inside the L alternate between VDD and VSS in a checkerboard
+(31 VDD, 32 VSS). A site's pin covers every M9 strap of its rail under the
+16 um pad that crosses an M8 strap of that rail there. ``pdn`` stops if a
+site has no such strap.
+
+With half the bumps, each one feeds about twice the current. The
+comparison below was made with ``scripts/grid_drop.tcl`` on one placement
+of the top, built through ``place`` with slice views written from the
+slice's placed database (ideal clocks), not from its hand-off views. The
+slices draw 31.6 mW each and the top's own cells and memories share the
+rest of 193.3 mW by area, at 0.63 V, with 0.4 ohm a square on M7 to M9 as
+in the study above. The model reads the previous bumps about 1.4 to 2
+times higher than the sign-off run on the routed previous layout did, so
+only the ratios between rows carry over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bumps and M9
+     - VDD, %
+     - VSS, %
+   * - two lattices, M9 2.0 um at 10 um (previous top layout)
+     - 2.61
+     - 1.88
+   * - one array, M9 2.0 um at 10 um
+     - 2.97
+     - 3.04
+   * - one array with its west column at 15 um, M9 2.0 um at 10 um
+     - 3.14
+     - 3.01
+   * - one array, M9 1.5 um at 5 um (built)
+     - 2.72
+     - 2.43
+
+The worst drops lie in the west strip, which draws most of the top's own
+power: VSS there rose from 12 to 19 mV with the one array, and its worst
+cell moved from beside the staging memories to x 17 um, y 79 um, between
+two VSS sites 100 um apart in the west column. Moving the array so that
+two columns stand near the strip did not help, because the strip's drop comes
+from each pad's own current. An M9 strap of each rail every 5 um (1.5 um
+with 1.0 um gaps, the spacing that M8 already holds) puts two or three
+straps of a rail under every pad and took back about a fifth of the VSS
+drop. Scaled by the ratio to the previous layout's sign-off reading (1.23%
+and 1.32%), the built grid comes to about 1.3% on VDD and 1.7% on VSS
+against 1.8%. This is an estimate. The sign-off ``ir`` check has not yet
+run on a routed top with this grid.
+
+Without the constraints read first, the same script gave 66% on VDD on the
+built grid. The cause was not found, and every figure above was taken with
+the constraints read.

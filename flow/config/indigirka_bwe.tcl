@@ -29,18 +29,19 @@ set macro_gap_um 2.16
 set staging_macro_offset_um 10.8
 
 # power grid: M7 straps over everything, and a dense M8 and M9 mesh, since
-# M8 alone carries the current sideways from the bumps to the west strip
+# M8 alone carries the current sideways from the bumps to the west strip.
+# M9 at 5 um for each rail puts two or three straps of a rail under every
+# pad, since each bump feeds up to 50 um of the L on its own.
 set grid_stripes {
   M7 {width 0.544 spacing 2.156 pitch 5.4 offset 1.0}
   M8 {width 1.5 spacing 1.0 pitch 5 offset 12.5}
-  M9 {width 2.0 spacing 3.0 pitch 10 offset 15}
+  M9 {width 1.5 spacing 1.0 pitch 5 offset 15}
 }
 
-# bumps, each a strap length of M9 under the pad, on a 50 um lattice per
-# rail whose offsets from the core corner put a ground column 13 um from
-# the staging macros
+# bumps: one array, whose origin from the core corner fits four rows of
+# pads into the L's south arm and five columns into its west arm
 set bump_pitch_um 50
-set bump_offsets_um {VSS {25 12.5} VDD {40 40}}
+set bump_origin_um {24 20}
 set bump_size_um 16
 
 # scan

@@ -29,7 +29,13 @@ clock arrival of every register, the slices' included, and the top's ECO
 now also delays the top's register tree to the slices' registers, which a
 top built on stale slice views ran once (`runs/route.rst`, "A top built on
 the stale slice views").
-The RTL is frozen at commit f032879.
+
+Two changes to the top are not yet laid out: the output stage's fix for a
+beat held through a BIST session (commit 9481a08, under RTL freeze), and
+the supply bumps, which now form one 50 um array over the L with VDD and
+VSS sites in a checkerboard, on an M9 mesh of 1.5 um straps at 5 um for
+each rail. The static drop of that grid is so far only estimated
+(`runs/grid.rst`, "One bump array").
 
 ![Top level after its ECO, the previous top layout](runs/indigirka_bwe_final.png)
 
@@ -48,11 +54,11 @@ The RTL is frozen at commit f032879.
 | SLVT share | at most 28% of cells | slice 4.1% routed, top 3.45% after the ECO (previous top layout) | `scripts/check_level.tcl` |
 | scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops; top 16 chains of 2,587 to 2,589, every chain shifted through on the final netlist | `scripts/scan_chains.tcl`, `scripts/netlist_sim.py shift` |
 | detailed-routing violations | 0 | slice 0; top 1 in `signoff` (an M3 corner spacing at the west edge), 0 in the ECO router's own report (49 on the previous top layout) | complete `signoff run` of the top, `runs/route.rst` |
-| static IR drop | 1.8% top, 0.6% slice | slice 0.31% on VDD and 0.30% on VSS (31.6 mW, build before; the current build's ir check passes); top 1.23% on VDD and 1.32% on VSS (193.3 mW, the slices' own 31.6 mW each included) | complete `signoff run` of each level, `runs/grid.rst` |
+| static IR drop | 1.8% top, 0.6% slice | slice 0.31% on VDD and 0.30% on VSS (31.6 mW, build before; the current build's ir check passes); top 1.23% on VDD and 1.32% on VSS (193.3 mW, the slices' own 31.6 mW each included) on the previous top layout's two bump lattices; the current one-array grid is not yet measured, and a model puts it near 1.3% and 1.7% | complete `signoff run` of each level, `scripts/grid_drop.tcl`, `runs/grid.rst` |
 | DRC, LVS, antennas | clean | slice: drc and lvs pass; top: LVS passes, the deck finds one marker (M3.S.6, corner-to-corner spacing) on its 427 of 2,135 windows, OpenROAD's antenna check after the ECO route finds none (`signoff` has no ASAP7 antenna rules) | complete `signoff run` of each level |
 
 The bench figures come from `signoff run signoff/indigirka_bwe.toml --only
-lock,design,bench` on the RTL (Verilator), where all ten runs pass.
+lock,design,bench` on the RTL (Verilator), where all eleven runs pass.
 
 ## RTL freeze
 
@@ -62,6 +68,10 @@ Both levels have a complete `signoff` run on that RTL, and their open items
 lie in the layout, the clock tree and the constraints. A later change to
 `rtl/` needs a reason from a report, a review or a failing test, and is
 listed in this section with its commit.
+
+| commit | change | reason |
+|---|---|---|
+| 9481a08 | `bwe_output_stage`: a beat that a flush finds presented is marked until its transfer, which then ends no tile | bench `test=held_last`: the abandoned tile's `tlast` beat, taken in the next tile's drain, ended and counted that tile after 15 of its 768 beats |
 
 ## Using the repository
 
