@@ -204,7 +204,7 @@ module bwe_output_stage
     if (core_rst) begin
       tile_end <= 1'b0;
     end else begin
-      tile_end <= valid_q && m_axis_tready && last_q && !held_q && !flush;
+      tile_end <= valid_q && m_axis_tready && last_q && !held_q;
     end
   end
 
