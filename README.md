@@ -31,7 +31,7 @@ top built on stale slice views ran once (`runs/route.rst`, "A top built on
 the stale slice views").
 
 Two changes to the top are not yet laid out: the output stage's fix for a
-beat held through a BIST session (commit 9481a08, under RTL freeze), and
+beat held through a BIST session (commits 9481a08 and e24c1da, under RTL freeze), and
 the supply bumps, which now form one 50 um array over the L with VDD and
 VSS sites in a checkerboard, on an M9 mesh of 1.5 um straps at 5 um for
 each rail. The static drop of that grid is so far only estimated
@@ -71,7 +71,7 @@ listed in this section with its commit.
 
 | commit | change | reason |
 |---|---|---|
-| 9481a08 | `bwe_output_stage`: a beat that a flush finds presented is marked until its transfer, which then ends no tile | bench `test=held_last`: the abandoned tile's `tlast` beat, taken in the next tile's drain, ended and counted that tile after 15 of its 768 beats |
+| 9481a08, e24c1da | `bwe_output_stage`: a beat that a flush finds presented is marked until its transfer, which then ends no tile | bench `test=held_last`: the abandoned tile's `tlast` beat, taken in the next tile's drain, ended and counted that tile after 15 of its 768 beats |
 
 ## Using the repository
 
