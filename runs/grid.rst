@@ -150,6 +150,11 @@ and 1.32%), the built grid comes to about 1.3% on VDD and 1.7% on VSS
 against 1.8%. This is an estimate. The sign-off ``ir`` check has not yet
 run on a routed top with this grid.
 
+The top placed by ``make top-place`` on the slice's hand-off views gives the
+same picture. On its database the model reads 2.66% on VDD and 2.44% on
+VSS for the built grid, and 2.55% and 1.94% with the previous grid and
+bumps put back on the same placement, which scales to about 1.3% and 1.7%.
+
 Without the constraints read first, the same script gave 66% on VDD on the
 built grid. The cause was not found, and every figure above was taken with
 the constraints read.
