@@ -335,6 +335,16 @@ marks a stage that the run did not reach.
      - 0
      - 8,530.9
      - route.rst
+   * - top on the one bump array, M9 at 5 um, output stage with the held-beat mark
+     - ``indigirka_bwe``
+     - GDS, views; sign-off not complete
+     - -43.2 (SS, after the swap stage; -138.0 after the ECO's route)
+     - -681.1
+     - +2.4 (FF, flow)
+     - 0 on every layer
+     - 0 in the ECO router's own report
+     - 7,936.1
+     - route.rst
 
 The first synthesis and the choice of TAIL_BANKS are in sizing.rst. The
 study of the top's grid, on a model, is in grid.rst. The

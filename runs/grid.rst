@@ -158,3 +158,16 @@ bumps put back on the same placement, which scales to about 1.3% and 1.7%.
 Without the constraints read first, the same script gave 66% on VDD on the
 built grid. The cause was not found, and every figure above was taken with
 the constraints read.
+
+The sign-off ``ir`` check on the routed top with this grid
+(``signoff run signoff/indigirka_bwe.toml --only
+power,ir,slack,routing,clocks,electrical``) passed at 1.67% on VDD and
+1.60% on VSS, fed over 93 and 96 pin shapes on M9. Its solver drew 67.0 mW,
+which is the top's own power alone. The check adds each slice's power from
+the slice's own sign-off run, and that run was not on the machine, so the
+slices' 4 x 31.6 mW are missing from this reading. The previous top layout
+read 1.23% and 1.32% with them, at 193.3 mW. Most of the worst drop lies in
+the west strip, which the top's own cells draw on, so the reading with the
+slices will be higher than this one. How much higher is not known, and the
+model's ratios above understate the rise: they put VDD near 1.3% with the
+slices, where the sign-off check already reads 1.67% without them.

@@ -16,46 +16,43 @@ FF, 31.6 mW; figures in `runs/signoff.csv`) (`runs/route.rst`, "The slice
 rebuilt from synthesis on 14 routing threads" and "Why the first sign-off
 run of this build failed").
 
-The top level, `indigirka_bwe`, has not yet been rebuilt on these slice
-views. Its last complete `signoff` run, on the layout of the flow before
-the ECO's estimate of changed nets, was **SIGNOFF OPEN** (26 checks pass),
-with hold -7.0 ps at FF on one scan hop and one M3 corner-spacing marker
-that routing and drc both report; setup was met (+4.6 ps), and so were
-LVS, slew, the static drop and the clock checks. That layout is no longer
-in the build, and the rows of `signoff/pending` and of the table below
-that name the top describe it. Its flat timing missed setup by 36.2 ps on
-m_axis_tready, where the flat session counts the port budget from the mean
-clock arrival of every register, the slices' included, and the top's ECO
-now also delays the top's register tree to the slices' registers, which a
-top built on stale slice views ran once (`runs/route.rst`, "A top built on
-the stale slice views").
+The top level, `indigirka_bwe`, was rebuilt by `make` from synthesis on
+these slice views, to GDS and views, with two changes that its previous
+layout lacked: the output stage's fix for a beat held through a BIST
+session (commits 9481a08 and e24c1da, under RTL freeze), and supply bumps
+on one 50 um array over the L, with VDD and VSS sites in a checkerboard,
+on an M9 mesh of 1.5 um straps at 5 um for each rail. Its complete
+`signoff` run has not been made. A partial run (`--only
+power,ir,slack,routing,clocks,electrical`) finds setup missed by 44.8 ps
+at SS on 38 endpoints, every one from `m_axis_tready` to the output
+register, and one pin's slew at 0.339 ns against 0.32 ns. Hold is met,
+and so are the clock checks. Its static drop passes at the top's own
+67.0 mW but has not been measured with the slices' power.
+The ECO's timing repair cloned a buffer on that path whose stage takes
+216 ps, and the swap stage recovered only part of the loss
+(`runs/route.rst`, "The top on the one bump array and the mended output
+stage"). The rows of `signoff/pending` that name the top follow that
+partial run.
 
-Two changes to the top are not yet laid out: the output stage's fix for a
-beat held through a BIST session (commits 9481a08 and e24c1da, under RTL freeze), and
-the supply bumps, which now form one 50 um array over the L with VDD and
-VSS sites in a checkerboard, on an M9 mesh of 1.5 um straps at 5 um for
-each rail. The static drop of that grid is so far only estimated
-(`runs/grid.rst`, "One bump array").
-
-![Top level after its ECO, the previous top layout](runs/indigirka_bwe_final.png)
+![Top level after its ECO and swap stage](runs/indigirka_bwe_final.png)
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns | slice WNS +11.8 ps; top +4.6 ps (previous top layout); flat -36.2 ps (m_axis_tready to the output stage, on the flat session's port budget) | complete `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
-| hold, FF 0.77 V 0 C | 0 ps | slice +4.7 ps; top -7.0 ps at FF (previous top layout, one scan hop in the merge tree); flat -7.0 ps at FF (the same hop), -1.7 ps at FF in shift, +14.3 ps at SS | complete `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
+| core clock, SS 0.63 V 100 C | 1.176 ns | slice WNS +11.8 ps; top -44.8 ps on 38 endpoints, m_axis_tready to the output register (current layout, partial `signoff` run; +4.6 ps on the previous top layout); flat -36.2 ps (previous top layout, the same port) | `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
+| hold, FF 0.77 V 0 C | 0 ps | slice +4.7 ps; top +2.4 ps at FF in every mode (current layout, partial `signoff` run; -7.0 ps on the previous top layout); flat on the previous top layout -7.0 ps at FF, -1.7 ps at FF in shift, +14.3 ps at SS | `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
 | edge throughput | at least 1.99 beats per cycle | 2.000 | bench `test=workload` |
 | merge and drain per tile | at most 1,600 cycles | 1,265 | bench `test=tile` |
 | BIST session | at most 50,000 cycles | 18,061 (RTL, and the final netlist of the top with its slices) | bench `test=bist`, `scripts/netlist_sim.py bist` |
 | slice cells | about 27,000 planned, at most 81,000 synthesized | 54,275 synthesized, 67,262 routed | `runs/sizing.rst`, `runs/route.rst` |
-| top own cells | about 16,000 planned, at most 48,000 synthesized | 39,384 synthesized, 56,185 after the ECO (10,937 hold buffers after the clock tree) | `runs/sizing.rst`, `runs/route.rst` |
+| top own cells | about 16,000 planned, at most 48,000 synthesized | 39,384 synthesized (before the held-beat mark), 56,809 after the swap stage (current layout) | `runs/sizing.rst`, `runs/route.rst` |
 | slice starting utilisation | 53% | 52.97% at floorplan (build before), 58.1% routed | `scripts/check_level.tcl` on the routed slice |
-| SLVT share | at most 28% of cells | slice 4.1% routed, top 3.45% after the ECO (previous top layout) | `scripts/check_level.tcl` |
+| SLVT share | at most 28% of cells | slice 4.1% routed, top 3.7% after the swap stage | `scripts/check_level.tcl` |
 | scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops; top 16 chains of 2,587 to 2,589, every chain shifted through on the final netlist | `scripts/scan_chains.tcl`, `scripts/netlist_sim.py shift` |
-| detailed-routing violations | 0 | slice 0; top 1 in `signoff` (an M3 corner spacing at the west edge), 0 in the ECO router's own report (49 on the previous top layout) | complete `signoff run` of the top, `runs/route.rst` |
-| static IR drop | 1.8% top, 0.6% slice | slice 0.31% on VDD and 0.30% on VSS (31.6 mW, build before; the current build's ir check passes); top 1.23% on VDD and 1.32% on VSS (193.3 mW, the slices' own 31.6 mW each included) on the previous top layout's two bump lattices; the current one-array grid is not yet measured, and a model puts it near 1.3% and 1.7% | complete `signoff run` of each level, `scripts/grid_drop.tcl`, `runs/grid.rst` |
-| DRC, LVS, antennas | clean | slice: drc and lvs pass; top: LVS passes, the deck finds one marker (M3.S.6, corner-to-corner spacing) on its 427 of 2,135 windows, OpenROAD's antenna check after the ECO route finds none (`signoff` has no ASAP7 antenna rules) | complete `signoff run` of each level |
+| detailed-routing violations | 0 | slice 0; top 0 in `signoff` and in the ECO router's own report (current layout, partial `signoff` run; 1 on the previous top layout) | `signoff run` of the top, `runs/route.rst` |
+| static IR drop | 1.8% top, 0.6% slice | slice 0.31% on VDD and 0.30% on VSS (31.6 mW, build before; the current build's ir check passes); top 1.67% on VDD and 1.60% on VSS at 67.0 mW on the current layout (partial `signoff` run), which is the top's own power alone: the check adds each slice's power from the slice's own sign-off run, which was not on the machine, so the drop with the slices' 4 x 31.6 mW is not yet measured (a model puts the one-array grid near 1.3% and 1.7% with them); 1.23% and 1.32% at 193.3 mW on the previous top layout | complete `signoff run` of each level, `scripts/grid_drop.tcl`, `runs/grid.rst` |
+| DRC, LVS, antennas | clean | slice: drc and lvs pass; top: not run on the current layout (on the previous one LVS passed and the deck found one M3.S.6 marker), OpenROAD's antenna check after the ECO route finds none (`signoff` has no ASAP7 antenna rules) | complete `signoff run` of each level |
 
 The bench figures come from `signoff run signoff/indigirka_bwe.toml --only
 lock,design,bench` on the RTL (Verilator), where all eleven runs pass.
