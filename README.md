@@ -40,8 +40,8 @@ partial run.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns | slice WNS +11.8 ps; top -44.8 ps on 38 endpoints, m_axis_tready to the output register (current layout, partial `signoff` run; +4.6 ps on the previous top layout); flat -36.2 ps (previous top layout, the same port) | `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
-| hold, FF 0.77 V 0 C | 0 ps | slice +4.7 ps; top +2.4 ps at FF in every mode (current layout, partial `signoff` run; -7.0 ps on the previous top layout); flat on the previous top layout -7.0 ps at FF, -1.7 ps at FF in shift, +14.3 ps at SS | `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
+| core clock, SS 0.63 V 100 C | 1.176 ns | slice WNS +11.8 ps; top -44.8 ps on 38 endpoints, m_axis_tready to the output register (current layout, partial `signoff` run; +4.6 ps on the previous top layout); flat -66.1 ps (the same port) | `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
+| hold, FF 0.77 V 0 C | 0 ps | slice +4.7 ps; top +2.4 ps at FF in every mode (current layout, partial `signoff` run; -7.0 ps on the previous top layout); flat +0.2 ps at FF, +15.0 ps at SS, met in every mode | `signoff run` of each level, `scripts/flat_timing.tcl`, `runs/route.rst` |
 | edge throughput | at least 1.99 beats per cycle | 2.000 | bench `test=workload` |
 | merge and drain per tile | at most 1,600 cycles | 1,265 | bench `test=tile` |
 | BIST session | at most 50,000 cycles | 18,061 (RTL, and the final netlist of the top with its slices) | bench `test=bist`, `scripts/netlist_sim.py bist` |
