@@ -51,7 +51,7 @@ partial run.
 | SLVT share | at most 28% of cells | slice 4.1% routed, top 3.7% after the swap stage | `scripts/check_level.tcl` |
 | scan chains within 3% of the mean | 3% | slice 4 chains of 1,997 to 1,998 flops; top 16 chains of 2,587 to 2,589, every chain shifted through on the final netlist | `scripts/scan_chains.tcl`, `scripts/netlist_sim.py shift` |
 | detailed-routing violations | 0 | slice 0; top 0 in `signoff` and in the ECO router's own report (current layout, partial `signoff` run; 1 on the previous top layout) | `signoff run` of the top, `runs/route.rst` |
-| static IR drop | 1.8% top, 0.6% slice | slice 0.31% on VDD and 0.30% on VSS (31.6 mW, build before; the current build's ir check passes); top 1.67% on VDD and 1.60% on VSS at 67.0 mW on the current layout (partial `signoff` run), which is the top's own power alone: the check adds each slice's power from the slice's own sign-off run, which was not on the machine, so the drop with the slices' 4 x 31.6 mW is not yet measured (a model puts the one-array grid near 1.3% and 1.7% with them); 1.23% and 1.32% at 193.3 mW on the previous top layout | complete `signoff run` of each level, `scripts/grid_drop.tcl`, `runs/grid.rst` |
+| static IR drop | 1.8% top, 0.6% slice | slice 0.31% on VDD and 0.30% on VSS (31.6 mW, build before; the current build's ir check passes); top 1.67% on VDD and 1.60% on VSS at 67.0 mW on the current layout (partial `signoff` run), which is the top's own power alone: the check adds each slice's power from the slice's own sign-off run, which was not on the machine, so the drop with the slices' 4 x 31.6 mW is not yet measured (a model's estimate of 1.3% and 1.7% with them is already exceeded on VDD, `runs/grid.rst`); 1.23% and 1.32% at 193.3 mW on the previous top layout | complete `signoff run` of each level, `scripts/grid_drop.tcl`, `runs/grid.rst` |
 | DRC, LVS, antennas | clean | slice: drc and lvs pass; top: not run on the current layout (on the previous one LVS passed and the deck found one M3.S.6 marker), OpenROAD's antenna check after the ECO route finds none (`signoff` has no ASAP7 antenna rules) | complete `signoff run` of each level |
 
 The bench figures come from `signoff run signoff/indigirka_bwe.toml --only
