@@ -70,7 +70,7 @@ $(call stamp_rule,$(1),route,flow/route.tcl $(SESSION_FILES) flow/config/$(1).tc
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
 	$(call run_stage,$(1),route,env THREADS=$(ROUTE_THREADS) openroad -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl)
 
-$(call stamp_rule,$(1),eco,flow/eco.tcl flow/eco_checks.tcl flow/eco_route.tcl flow/eco_route.sh flow/extract.tcl $($(1)_ECO_CLOCK_FILES) $(SESSION_FILES) flow/config/$(1).tcl $($(1)_FLOW_SDC_INPUTS) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/route.odb)
+$(call stamp_rule,$(1),eco,flow/eco.tcl flow/eco_checks.tcl flow/eco_route.tcl flow/eco_route.sh flow/extract.tcl $($(1)_ECO_FILES) $(SESSION_FILES) flow/config/$(1).tcl $($(1)_FLOW_SDC_INPUTS) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/route.odb)
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.inputs
 	$(call run_stage,$(1),route_extract,env STAGE=route $(OPENROAD) flow/extract.tcl)
 	$(call run_stage,$(1),eco,$(OPENROAD) flow/eco.tcl)

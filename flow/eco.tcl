@@ -3,6 +3,11 @@
 # flow/eco_route.tcl, which routes it again in a session of its own. A level that
 # meets timing after routing passes through unchanged.
 source flow/open.tcl
+# A level's settings that only this stage reads, kept apart so that a change
+# to them leaves the earlier stages' inputs as they were
+if {[file exists flow/config/${level}_eco.tcl]} {
+  source flow/config/${level}_eco.tcl
+}
 read_db $results/route.odb
 set block [ord::get_db_block]
 
@@ -154,6 +159,14 @@ if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0 && $clock
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
       -buffer_name clkbuf_slew_$slew_buffers -net_name clknet_slew_$slew_buffers
     incr slew_buffers
+  }
+
+  # The top builds the trees behind its late input ports again (flow/port_trees.tcl)
+  if {[info exists eco_port_trees]} {
+    source flow/port_trees.tcl
+    set trees [rebuild_port_trees $eco_port_trees $eco_port_tree_min_loads \
+      $eco_port_tree_loads_per_buffer $eco_port_tree_buffers_per_buffer $eco_port_tree_cells]
+    puts "Built $trees trees behind the ports $eco_port_trees; nets estimated: [estimate_changed_nets $block $nets_before]"
   }
 
   # Buffer the nets whose routed wires break the slew limit: on the top,

@@ -8,5 +8,5 @@ bwe_slice_FUNC_SDC_FILES := constraints/bwe_slice/func.sdc constraints/bwe_slice
 bwe_slice_VIEW_CORNERS := SS TT FF
 # the flow's constraints with the files that they source, which its stages' stamps count
 bwe_slice_FLOW_SDC_INPUTS := $(bwe_slice_SDC_FILES) constraints/bwe_slice/views.sdc constraints/bwe_slice/drivers.sdc constraints/bwe_slice/interfaces.sdc
-# the clock balance files that the level's ECO sources
-bwe_slice_ECO_CLOCK_FILES :=
+# the files that only the level's ECO reads
+bwe_slice_ECO_FILES :=

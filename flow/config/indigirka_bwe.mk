@@ -8,5 +8,5 @@ indigirka_bwe_VIEW_CORNERS := SS FF
 indigirka_bwe_BLOCK_GDS := build/bwe_slice/final.gds
 # the flow's constraints with the files that they source, which its stages' stamps count
 indigirka_bwe_FLOW_SDC_INPUTS := $(indigirka_bwe_SDC_FILES) constraints/indigirka_bwe/drivers.sdc constraints/indigirka_bwe/interfaces.sdc
-# the clock balance files that the level's ECO sources
-indigirka_bwe_ECO_CLOCK_FILES := flow/block_clocks.tcl flow/clock_lib.tcl
+# the files that only the level's ECO reads: clock balance, port trees and settings
+indigirka_bwe_ECO_FILES := flow/block_clocks.tcl flow/clock_lib.tcl flow/port_trees.tcl flow/config/indigirka_bwe_eco.tcl
