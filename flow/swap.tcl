@@ -1,4 +1,4 @@
-# Setup repair of the routed level by threshold-voltage swaps
+# Setup and slew repair of the routed level by threshold-voltage swaps
 #
 # The ECO routes every signal net again, so its repairs, timed on the route
 # stage's wires, come out a few picoseconds off on some paths: the slice's
@@ -15,6 +15,7 @@
 # swaps those masters by OpenDB alone, which leaves the wires as they are,
 # checks that every net keeps its wire, and saves the stage.
 source flow/open.tcl
+source flow/eco_checks.tcl
 read_db $results/eco.odb
 set block [ord::get_db_block]
 
@@ -45,42 +46,82 @@ if {$::env(SWAP_STEP) eq "choose"} {
   set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
   puts [format "Timing after the ECO's route: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
   set handle [open $swap_list w]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
   if {$setup_before >= $setup_margin_ps} {
-    puts "Setup holds its $setup_margin_ps ps margin: no swap"
+    puts "Setup holds its $setup_margin_ps ps margin: no swap for setup"
   } else {
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-      dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-
     # The resizer's swap tells the global router that the cell's nets
     # changed, and the router stops on signal 11 unless its incremental mode
     # has read the guides
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap \
       -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
-
-    # Every change must be a swap between flavours of one cell
-    if {[dict size $masters] != [llength [$block getInsts]]} {
-      error "the repair added or removed instances"
-    }
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![dict exists $masters $name]} {
-        error "the repair added $name, which has no routed wires"
-      }
-      set before [dict get $masters $name]
-      set after [[$inst getMaster] getName]
-      if {$before eq $after} {
-        continue
-      }
-      if {[cell_function $before] ne [cell_function $after]} {
-        error "the repair changed $name from $before to $after, which is not a flavour of the same cell"
-      }
-      puts $handle [list $name $before $after]
-    }
     puts [format "The resizer's swaps read setup %.1f ps, hold %.1f ps" \
       [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  }
+
+  # The driver of each pin over its slew or capacitance limit gets the
+  # fastest flavour of its cell. On the top, the ECO's route left one:
+  # place4398, a BUFx2 in LVT whose net runs 168 um to two slices' pins,
+  # read 340 ps against 320 ps at SS.
+  set misses [electrical_misses]
+  if {$misses > 0} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+    set text [sta::redirect_string_end]
+    set pins [regexp -all -line -inline {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text]
+    if {[llength $pins] == 0} {
+      error "$misses slew and capacitance misses, but none read from the report:\n$text"
+    }
+    foreach {line pin_name} $pins {
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "NULL"} {
+        error "pin $pin_name of the slew report is not in the design"
+      }
+      set driver ""
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        puts "$pin_name: its net has no driving cell to swap"
+        continue
+      }
+      set before [[$driver getMaster] getName]
+      set fastest [regsub {_(R|L|SL)$} $before _SL]
+      set master [[ord::get_db] findMaster $fastest]
+      if {$before eq $fastest || $master eq "NULL"} {
+        puts "$pin_name: its driver [$driver getName] has no faster flavour than $before"
+        continue
+      }
+      $driver swapMaster $master
+      puts "$pin_name: its driver [$driver getName] from $before to $fastest"
+    }
+    puts "Slew and capacitance misses: $misses before, [electrical_misses] after the swaps"
+  }
+
+  # Every change must be a swap between flavours of one cell
+  if {[dict size $masters] != [llength [$block getInsts]]} {
+    error "the repair added or removed instances"
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      error "the repair added $name, which has no routed wires"
+    }
+    set before [dict get $masters $name]
+    set after [[$inst getMaster] getName]
+    if {$before eq $after} {
+      continue
+    }
+    if {[cell_function $before] ne [cell_function $after]} {
+      error "the repair changed $name from $before to $after, which is not a flavour of the same cell"
+    }
+    puts $handle [list $name $before $after]
   }
   close $handle
 } elseif {$::env(SWAP_STEP) eq "apply"} {
@@ -126,8 +167,9 @@ if {$::env(SWAP_STEP) eq "choose"} {
       error "net $name has wire length $length after the swaps, $expected before"
     }
   }
-  puts [format "Swapped %d cells; every net keeps its wire (%d routed nets): setup %.1f ps, hold %.1f ps" \
-    $swaps [dict size $wires] [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  puts [format "Swapped %d cells; every net keeps its wire (%d routed nets): setup %.1f ps, hold %.1f ps, slew and capacitance misses %d" \
+    $swaps [dict size $wires] [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [electrical_misses]]
   save_stage swap
   report_stage_timing swap
 } else {
