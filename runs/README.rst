@@ -345,6 +345,16 @@ marks a stage that the run did not reach.
      - 0 in the ECO router's own report
      - 7,936.1
      - route.rst
+   * - the same from its route stage, with the ECO's tree behind m_axis_tready and slew swaps
+     - ``indigirka_bwe``
+     - GDS, views, complete sign-off (SIGNOFF PASS)
+     - +6.7 (SS, sign-off)
+     - 0.0
+     - +4.5 (FF, sign-off)
+     - 0 on every layer
+     - 0
+     - 7,937.8
+     - route.rst
 
 The first synthesis and the choice of TAIL_BANKS are in sizing.rst. The
 study of the top's grid, on a model, is in grid.rst. The

@@ -171,3 +171,11 @@ the west strip, which the top's own cells draw on, so the reading with the
 slices will be higher than this one. How much higher is not known, and the
 model's ratios above understate the rise: they put VDD near 1.3% with the
 slices, where the sign-off check already reads 1.67% without them.
+
+With the slice's sign-off run made again on this machine, the check counts
+each slice with its 31.6 mW. A run of power and ir alone on the same routed
+top (``--only power,ir``) drew 193.45 mW and read 1.69% on VDD and 1.61% on
+VSS; the complete sign-off run of the top after its ECO's tree behind
+``m_axis_tready`` drew 193.4 mW and read the same 1.69% and 1.61%. Adding
+the slices' 126.5 mW raised the worst drop by only 0.02 and 0.01 points.
+Where on the L each rail's worst point lies was not read from these runs.
