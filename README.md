@@ -57,12 +57,11 @@ lock,design,bench` on the RTL (Verilator), where all eleven runs pass.
 
 ## RTL freeze
 
-The RTL in `rtl/` is frozen at commit f032879, the last change to it, which
-loads the output register by enable (its reason is in `runs/route.rst`).
-Both levels have a complete `signoff` run on that RTL, and their open items
-lie in the layout, the clock tree and the constraints. A later change to
+The RTL in `rtl/` was frozen at commit f032879, which loads the output
+register by enable (its reason is in `runs/route.rst`). A later change to
 `rtl/` needs a reason from a report, a review or a failing test, and is
-listed in this section with its commit.
+listed in this section with its commit. Both levels' complete `signoff`
+runs are on the RTL as it stands after the changes below.
 
 | commit | change | reason |
 |---|---|---|
@@ -86,7 +85,7 @@ floorplan in `tests/cases/`.
 | command | what it builds |
 |---|---|
 | `make ci` | the checks above and the four-state reset run (`scripts/fourstate.sh`, with its damaged case) |
-| `make mutants` | the top's mutant run, left out of CI because Yosys's read of the flattened top once stopped and once stalled for over an hour (27 of 30 caught, 26 needed) |
+| `make mutants` | the top's mutant run, left out of CI because Yosys's read of the flattened top once stopped and once stalled for over an hour, and stopped again within a complete run that shared the machine with three others (27 of 30 caught, 26 needed, when run alone) |
 | `make all` | both levels synthesized, floorplanned, with power grid, placed, with scan chains, the slice's clock tree, pictures and timing reports; the top is placed against the slice's hand-off views, so this first routes the slice |
 | `make slice-route`, `make top-route` | one level through clock tree, global routing and detailed routing |
 | `make slice-eco`, `make top-eco` | the ECO on the routed level: extraction in a session of its own (`flow/extract.tcl`), then, at the top, delay buffers that bring the slices' clock pins together, and the top's register tree to the slices' registers, on the extracted wires (`flow/block_clocks.tcl`, which only the top's ECO reads), a tree of its own for the output stage's load enable behind `m_axis_tready`, in place of the buffers that placement and the repairs had put below it (`flow/port_trees.tcl`, with the settings in `flow/config/indigirka_bwe_eco.tcl`, both read only by the top's ECO), clock slew, slew, capacitance, setup and hold repair where they miss (`flow/eco.tcl`), and detailed routing of every signal net again on its guides, in a session of its own (`flow/eco_route.sh`, `flow/eco_route.tcl`) |
