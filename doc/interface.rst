@@ -546,7 +546,7 @@ provided. Outside Shift-IR and Shift-DR, and after ``trst_n``, ``tdo`` is 0.
    * - ``4'b0100``
      - BIST_STATUS
      - BIST_STATUS
-     - 217
+     - 36B + 109 (217 at B = 3)
      - Capture-DR loads the BIST results
    * - ``4'b1111`` and every other code
      - BYPASS
@@ -776,7 +776,7 @@ behind it is in reset.
        finished session is kept through the reset.
    * - ``reg_rst_n``
      - register port
-     - ``csr_ack`` falls within 3 ``reg_clk`` edges after the assertion and
+     - ``csr_ack`` falls within 4 ``reg_clk`` edges after the assertion and
        is 0 while the front end is in reset. An access in progress is
        abandoned without an acknowledge. The core may or may not have
        performed it, and a read's data is lost. INTERRUPTED is cleared.
