@@ -76,7 +76,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.inputs
 	$(call run_stage,$(1),eco,$(OPENROAD) flow/eco.tcl)
 	$(call run_stage,$(1),eco_route,env THREADS=$(ROUTE_THREADS) flow/eco_route.sh)
 
-$(call stamp_rule,$(1),swap,flow/swap.tcl flow/eco_checks.tcl flow/extract.tcl $(SESSION_FILES) flow/config/$(1).tcl $($(1)_FLOW_SDC_INPUTS) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/eco.odb)
+$(call stamp_rule,$(1),swap,flow/swap.tcl flow/eco_checks.tcl flow/extract.tcl $($(1)_ECO_FILES) $(SESSION_FILES) flow/config/$(1).tcl $($(1)_FLOW_SDC_INPUTS) $($(1)_BLOCK_VIEWS) $(BUILD)/$(1)/eco.odb)
 $(BUILD)/$(1)/swap.odb: $(BUILD)/$(1)/swap.inputs
 	$(call run_stage,$(1),eco_extract,env STAGE=eco $(OPENROAD) flow/extract.tcl)
 	$(call run_stage,$(1),swap_choose,env SWAP_STEP=choose $(OPENROAD) flow/swap.tcl)

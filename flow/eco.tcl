@@ -164,7 +164,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0 && $clock
   # The top builds the trees behind its late input ports again (flow/port_trees.tcl)
   if {[info exists eco_port_trees]} {
     source flow/port_trees.tcl
-    set trees [rebuild_port_trees $eco_port_trees $eco_port_tree_min_loads \
+    set trees [rebuild_port_trees $eco_port_trees $eco_port_tree_depth $eco_port_tree_min_loads \
       $eco_port_tree_loads_per_buffer $eco_port_tree_buffers_per_buffer $eco_port_tree_cells]
     puts "Built $trees trees behind the ports $eco_port_trees; nets estimated: [estimate_changed_nets $block $nets_before]"
   }

@@ -12,8 +12,11 @@
 # on that net with 40 loads. Routed, that net read 63 fF and 267 ps of slew
 # at its far end, 89 ps of wire, and the buffer that the ECO's setup repair
 # had cloned behind it took 216 ps: setup fell from -47.0 ps after the route
-# to -138.0 ps after the ECO's route. Here every buffer below each of the
-# port's first gates is taken out, and the gate's loads get a tree of
+# to -138.0 ps after the ECO's route. A gate one level further from the
+# port, a second form of the same load enable, reaches 293 gates of that
+# logic through 15 buffers, two of them in a row with 39 and 45 loads
+# (106 ps). Here every
+# buffer below such a gate is taken out, and the gate's loads get a tree of
 # their own: buffers at the centres of clusters of nearby loads, a level of
 # buffers that drives those, and a root buffer at the gate, so that no net of
 # the tree runs far with many loads.
@@ -136,9 +139,9 @@ proc buffer_clusters {points size cell prefix} {
   return $inputs
 }
 
-# Build again the tree below each first gate of each port whose loads number
-# at least min_leaves; return the number of trees built
-proc rebuild_port_trees {ports min_leaves leaves_per_buffer buffers_per_buffer cells} {
+# Build again the tree below each gate within depth gates of each port
+# whose loads number at least min_leaves; return the number of trees built
+proc rebuild_port_trees {ports depth min_leaves leaves_per_buffer buffers_per_buffer cells} {
   global port_tree_buffers
   set port_tree_buffers 0
   set block [ord::get_db_block]
@@ -149,10 +152,19 @@ proc rebuild_port_trees {ports min_leaves leaves_per_buffer buffers_per_buffer c
     if {$bterm eq "NULL"} {
       error "port $port is not in the design"
     }
-    # The port's first gates, behind its input buffers
+    # Walk from the port's first gates, behind its input buffers, through
+    # the gates whose nets fan out to fewer than min_leaves loads
     lassign [tree_below [$bterm getNet]] gate_pins port_buffers
-    foreach gate_pin $gate_pins {
+    set work [lmap gate_pin $gate_pins {list $gate_pin 1}]
+    set visited [dict create]
+    while {[llength $work] > 0} {
+      set work [lassign $work item]
+      lassign $item gate_pin gate_depth
       set gate [$gate_pin getInst]
+      if {[dict exists $visited [$gate getName]] || [[$gate getMaster] isBlock] || [[$gate getMaster] isSequential]} {
+        continue
+      }
+      dict set visited [$gate getName] 1
       set output ""
       foreach iterm [$gate getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -165,6 +177,11 @@ proc rebuild_port_trees {ports min_leaves leaves_per_buffer buffers_per_buffer c
       set net [$output getNet]
       lassign [tree_below $net] leaves buffers
       if {[llength $leaves] < $min_leaves} {
+        if {$gate_depth < $depth} {
+          foreach leaf $leaves {
+            lappend work [list $leaf [expr {$gate_depth + 1}]]
+          }
+        }
         continue
       }
       set gate_name [$gate getName]
@@ -212,8 +229,8 @@ proc rebuild_port_trees {ports min_leaves leaves_per_buffer buffers_per_buffer c
       set at_gate [lmap point $level_inputs {list [lindex $point 0] [expr {double($gx) / $dbu}] [expr {double($gy) / $dbu}]}]
       buffer_clusters $at_gate [llength $at_gate] [dict get $cells root] $prefix
       incr levels
-      puts [format "Port %s, gate %s: %d buffers taken out, %d loads on %d levels of new buffers, %d at the loads" \
-        $port $gate_name [llength $buffers] [llength $leaves] $levels $level_count]
+      puts [format "Port %s, gate %s at depth %d: %d buffers taken out, %d loads on %d levels of new buffers, %d at the loads" \
+        $port $gate_name $gate_depth [llength $buffers] [llength $leaves] $levels $level_count]
       incr built
     }
   }

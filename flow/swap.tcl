@@ -16,6 +16,9 @@
 # checks that every net keeps its wire, and saves the stage.
 source flow/open.tcl
 source flow/eco_checks.tcl
+if {[file exists flow/config/${level}_eco.tcl]} {
+  source flow/config/${level}_eco.tcl
+}
 read_db $results/eco.odb
 set block [ord::get_db_block]
 
@@ -32,8 +35,11 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_wire_parasitics
 
-# The margin of the ECO's own setup repair
+# The margin of the ECO's own setup repair, unless the level sets its own
 set setup_margin_ps 10
+if {[info exists swap_setup_margin_ps]} {
+  set setup_margin_ps $swap_setup_margin_ps
+}
 set swap_list $results/swap_cells.txt
 
 # Return a cell's master without its threshold-voltage flavour
