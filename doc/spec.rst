@@ -1038,12 +1038,14 @@ every one passes. No run on a netlist is reported here.
        reported in exactly its macro, a session cut by a core reset, and
        ``trst_n`` with ``tck`` stopped
    * - hazards
-     - updates to one word at distances 1 to 7, hot hubs, and both inputs on
-       one vertex
+     - updates to one word at distances 1 to 7, hot hubs, both inputs on
+       one vertex, and dropped or masked last beats addressed to a hub while
+       every hub bank is busy
    * - numbers
      - rounding, carries, cancellation, infinities, NaN and subnormals
    * - registers
-     - every register, the map access and duplicate rules, and the counters
+     - every register, the map access and duplicate rules, the counters, and
+       map accesses with ``core_clk`` slower than ``reg_clk``
    * - resets
      - each reset alone in traffic and in accesses, then all three together
        from random states

@@ -14,6 +14,7 @@ module bwe_tb;
 
   localparam real REG_PERIOD = 4.0;
   localparam real REG_START = 0.37;
+  localparam real CORE_PERIOD_SLOW = 9.7;
   localparam real TRST_LENGTH = 20.001;
   localparam int NV = TILE_VERTICES;
   localparam longint STEADY_START = 26000;
@@ -23,6 +24,7 @@ module bwe_tb;
   localparam int DENSE_CASES = 128;
   localparam int BANK_BITS = 256;
   localparam int BANK_WORDS = 64;
+  localparam int HUB_TOKEN_ROUNDS = 9;
 
   // run settings
   real core_period;
@@ -984,6 +986,45 @@ module bwe_tb;
     wait_tiles(1, TILE_TIMEOUT);
     registers.wait_idle();
     registers.check_counters();
+
+    // last-only tokens for hubs while both inputs keep every hub bank busy
+    for (int round = 0; round < HUB_TOKEN_ROUNDS; round++) begin
+      run_hub_token_tile(base, hubs, round);
+    end
+    registers.check_counters();
+  endtask
+
+  // End input 1 on a dropped or masked beat addressed to a hub, with every hub bank busy
+  // Both inputs send two hub edges and then a tail edge, in turn. A bank takes nothing in
+  // the cycle after an edge or in the fifth, so all four hub banks are then busy in every
+  // third cycle. Three leads in a row for each kind of token cover every phase of that
+  // pattern. The token adds nothing, and every edge around it must still reach its hub.
+  task automatic run_hub_token_tile(int base, int hubs[$], int round);
+    int lead;
+    int target;
+    logic [159:0] token;
+    lead = 24 + round;
+    target = hubs[round % 2];
+
+    // hub and tail edges on both inputs, input 0 going on after the token
+    for (int i = 0; i < lead + 40; i++) begin
+      send(0, edge_beat(base, i % 3 == 2 ? bwe_stimulus::vertex_at(i % 4, i % TAIL_BANKS, 30) : hubs[i % 2], stimulus.integer_lanes(50), 8'hFF, 8'd0), i == lead + 39);
+      if (i < lead) begin
+        send(1, edge_beat(base, (lead - i) % 3 == 0 ? bwe_stimulus::vertex_at(i % 4, (i + 1) % TAIL_BANKS, 31) : hubs[i % 2], stimulus.integer_lanes(50), 8'hFF, 8'd0), 0);
+      end
+    end
+
+    // a masked, a reserved-bit and an other-base token, three leads each
+    case (round / 3)
+      0: token = edge_beat(base, target, stimulus.integer_lanes(50), 8'h00, 8'd0);
+      1: token = edge_beat(base, target, stimulus.integer_lanes(50), 8'hFF, 8'h01);
+      default: token = edge_beat((base + 1) % 64, target, stimulus.integer_lanes(50), 8'hFF, 8'd0);
+    endcase
+    send(1, token, 1);
+    start_tile();
+    wait_tiles(tiles_seen + 1, TILE_TIMEOUT);
+    registers.wait_idle();
+    note($sformatf("hazards: token for hub vertex %0d after %0d edges on input 1 checked", target, lead));
   endtask
 
   // Check the reference adder on hand-worked sums
@@ -1364,6 +1405,30 @@ module bwe_tb;
     registers.check_counters();
     registers.read(ADDR_STALL0, value);
     note($sformatf("registers: tile checked, STALL0 %0d", value));
+
+    // map writes and reads with core_clk slower than reg_clk
+    // The register port must work at any ratio of its clocks. At this period a
+    // register access crosses into core_clk and back within a few core cycles.
+    set_core_period(CORE_PERIOD_SLOW);
+    for (int n = 100; n < 116; n++) begin
+      word = stimulus.random32() & 32'h7F7F_7F7F;
+      registers.write_map(n, word, 1, MAP_WRITTEN);
+      registers.check(n, 1);
+    end
+    for (int n = 115; n >= 100; n -= 3) begin
+      registers.check(n, 1);
+      registers.check(ADDR_TILE_BASE, 1);
+    end
+    registers.check_status(STATE_IDLE);
+    registers.check_counters();
+    note("registers: map accesses checked with core_clk slower than reg_clk");
+  endtask
+
+  // Change the core clock period from the next rising edge
+  task automatic set_core_period(real period);
+    @(posedge core_clk);
+    core_period = period;
+    note($sformatf("core_clk period set to %0.3f ns", period));
   endtask
 
   // Queue endless exact traffic for a tile that a reset will cut
