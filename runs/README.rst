@@ -355,6 +355,16 @@ marks a stage that the run did not reach.
      - 0
      - 7,937.8
      - route.rst
+   * - the same from its route stage, with a second tree behind m_axis_tready and a 25 ps swap margin
+     - ``indigirka_bwe``
+     - GDS, views, complete sign-off (SIGNOFF PASS); flat timing passes
+     - +23.1 (SS, sign-off); +4.7 (SS, flat)
+     - 0.0
+     - +4.0 (FF, sign-off); +0.5 (FF, flat)
+     - 0 on every layer
+     - 0
+     - 7,942.2
+     - route.rst
 
 The first synthesis and the choice of TAIL_BANKS are in sizing.rst. The
 study of the top's grid, on a model, is in grid.rst. The

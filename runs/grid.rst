@@ -178,4 +178,6 @@ top (``--only power,ir``) drew 193.45 mW and read 1.69% on VDD and 1.61% on
 VSS; the complete sign-off run of the top after its ECO's tree behind
 ``m_axis_tready`` drew 193.4 mW and read the same 1.69% and 1.61%. Adding
 the slices' 126.5 mW raised the worst drop by only 0.02 and 0.01 points.
+The complete sign-off run of the layout with the ECO's second tree and the
+25 ps swap margin drew 193.45 mW and read the same 1.69% and 1.61%.
 Where on the L each rail's worst point lies was not read from these runs.

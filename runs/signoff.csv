@@ -23,16 +23,16 @@ indigirka_bwe,bench_edge_beats_per_cycle,2
 indigirka_bwe,bench_merge_drain_cycles,1265
 indigirka_bwe,bench_workload_first_ns,2790.1
 indigirka_bwe,bench_workload_last_ns,79859.2
-indigirka_bwe,cell_area_um2,7937.8
+indigirka_bwe,cell_area_um2,7942.16
 indigirka_bwe,core_area_um2,204597
 indigirka_bwe,die_area_um2,208673
 indigirka_bwe,excepted_endpoints,3340
 indigirka_bwe,exceptions,39
-indigirka_bwe,hold_slack_ns,0.004504
+indigirka_bwe,hold_slack_ns,0.00401
 indigirka_bwe,max_delays_ns,15.176
 indigirka_bwe,period_ns,1.176
-indigirka_bwe,power_mw,193.439
-indigirka_bwe,setup_slack_ns,0.006666
+indigirka_bwe,power_mw,193.45
+indigirka_bwe,setup_slack_ns,0.023117
 indigirka_bwe,synth_cells,39678
 indigirka_bwe,timed_endpoints,88687
-indigirka_bwe,wire_length_um,571790
+indigirka_bwe,wire_length_um,571994
