@@ -1051,7 +1051,8 @@ every one passes. No run on a netlist is reported here.
        from random states
    * - transfer_resets
      - a core reset and a register reset in each cycle of a register
-       transfer
+       transfer, and a core reset in each cycle of a map write refused for a
+       duplicate hub index, after which MAP_DUPLICATE must read 0
    * - backpressure
      - random output backpressure, and dropped and masked last beats
    * - tiles

@@ -1623,6 +1623,8 @@ module bwe_tb;
 
   // Core and register resets in each cycle of a register transfer
   task automatic run_transfer_resets();
+    localparam int MAP_CUT_WORD = 5;
+    localparam logic [31:0] MAP_DUPLICATE_WORD = 32'h0000_8585;
     logic [31:0] value;
     logic [31:0] read_data;
     int outcome;
@@ -1715,6 +1717,50 @@ module bwe_tb;
       end
     end
     note($sformatf("transfer resets: every offset checked, %0d accesses ended as interrupted", interrupted));
+
+    // measure a map write refused for a duplicate hub index
+    registers.wait_idle();
+    start = $realtime;
+    registers.write_map(MAP_CUT_WORD, MAP_DUPLICATE_WORD, 1, MAP_REFUSED_DUPLICATE);
+    length = int'(($realtime - start) / core_period) + 2;
+    registers.check(ADDR_ERROR, 1);
+    registers.write(ADDR_ERROR, 32'h2, 1);
+    note($sformatf("transfer resets: a refused map write takes about %0d core cycles", length));
+
+    // cut refused map writes with core_rst_n in each cycle
+    // The refusal must not survive the reset, so MAP_DUPLICATE reads 0 after it.
+    interrupted = 0;
+    for (int offset = 0; offset <= length; offset++) begin
+      fork
+        registers.access(1'b1, MAP_CUT_WORD, MAP_DUPLICATE_WORD, read_data, outcome);
+        begin
+          @(posedge csr_req);
+          wait_cycles(offset);
+          #(core_period * 0.43);
+          core_reset_pulse(core_reset_length());
+        end
+      join
+      if (outcome != ACCESS_DONE) begin
+        fail($sformatf("offset %0d: refused map write cut by core_rst_n ended with outcome %0d", offset, outcome));
+      end
+      registers.read(ADDR_ERROR, error_value);
+      if (error_value[1:0] != 0 || error_value[31:3] != 0) begin
+        fail($sformatf("offset %0d: ERROR reads %08h after core_rst_n cut a refused map write", offset, error_value));
+      end
+      if (error_value[ERROR_INTERRUPTED]) begin
+        interrupted++;
+        registers.write(ADDR_ERROR, 32'h4, 1);
+      end
+
+      // the map and a later map write after the clear
+      registers.wait_idle();
+      registers.check(MAP_CUT_WORD, 1);
+      written = stimulus.random32() & 32'h7F7F_7F7F;
+      registers.write_map(MAP_CUT_WORD, written, 1, MAP_WRITTEN);
+      registers.check(MAP_CUT_WORD, 1);
+      registers.check(ADDR_ERROR, 1);
+    end
+    note($sformatf("transfer resets: refused map writes cut in every cycle, %0d ended as interrupted", interrupted));
     registers.wait_idle();
     run_short_tile(100, "transfer resets: engine after the resets");
   endtask
