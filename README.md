@@ -54,6 +54,15 @@ mode (setup +4.7 ps at SS, hold +0.5 ps at FF).
 The bench figures come from `signoff run signoff/indigirka_bwe.toml --only
 lock,design,bench` on the RTL (Verilator), where all eleven runs pass.
 
+The top's complete `signoff` run used the bench as it was before commit
+c8d7c5a, which adds to `test=transfer_resets` a core reset in each cycle of a
+map write refused for a duplicate hub index. On the current bench, `signoff
+run signoff/indigirka_bwe.toml --only lock,design,bench,coverage,mutants -j 8`
+passes, with 99.8% of lines and 98.5% of branches covered, 29 of 30 mutants
+and 18 of 20 control mutants caught, and the same three survivors. The
+gatesim check, which needs the final netlist, has not been run on the current
+bench.
+
 ## RTL freeze
 
 The RTL in `rtl/` was frozen at commit f032879, which loads the output
